@@ -1,0 +1,799 @@
+.. ===========================================================================
+.. specification.rst : block specification of Morecambe-ICE
+.. ===========================================================================
+
+====================================
+Morecambe-ICE Block Specification
+====================================
+
+1. Design
+=========
+
+Morecambe-ICE is the isoflux control-point evaluator of the tokamak
+shape-control ASIC. For each flux map from the equilibrium-reconstruction
+block it finds the upper and lower X-points by a Newton search on the
+interpolated flux, evaluates the flux at 60 control points, and multiplies the
+64 resulting shape errors by a 24 x 64 gain matrix into requests for 24
+poloidal-field coils. The chip holds one instance. The block is one flat level
+in IHP SG13G2 with eleven single-port SRAM macros and a single clock.
+
+Data flows from west to east. Flux frames and configuration packets arrive on
+the west stream from the reconstruction block, are stored in the grid buffer
+and interpolated by the lanes, and the results leave on the east stream
+towards the coil-command block. Clock, reset and scan enter on the south edge.
+The main figures of the block are given in the following table.
+
+==================== ==========================================================
+Item                 Value
+==================== ==========================================================
+Process              IHP SG13G2, slow corner 1.08 V and 125 C
+Clock                160 MHz, scan shift at 25 MHz
+Flux grid            32 radial x 64 vertical points, 32-bit, two copies
+Interpolation        separable Catmull-Rom bicubic in ``LANES`` lanes, planned 4,
+                     accepted 1 to 4
+X-point search       upper and lower Newton search, at most 8 iterations each
+Shape errors         60 control-point flux errors and 4 position errors, 24-bit
+Coil requests        24, each 24-bit
+Memories             ten 256x64 and one 64x64 single-port SRAM
+Size                 about 105,000 cells (estimate)
+==================== ==========================================================
+
+2. Interfaces
+=============
+
+The block has a 64-bit AXI4-Stream input on the west edge, a 64-bit
+AXI4-Stream output on the east edge, and clock, reset and scan ports on the
+south edge. Every port is synchronous to ``clk`` and registered at the block
+edge. The port groups are listed in the following table.
+
+========== ====== ============================================================
+Group      Edge   Ports
+========== ====== ============================================================
+West       west   ``west_tdata[63:0]``, ``west_tvalid``, ``west_tready``,
+                  ``west_tlast``, ``west_tuser``
+East       east   ``east_tdata[63:0]``, ``east_tvalid``, ``east_tready``,
+                  ``east_tlast``, ``east_tuser``
+South      south  ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``,
+                  ``scan_out[15:0]``
+========== ====== ============================================================
+
+Port directions, packet formats, registers, status flags, ordering rules and
+port timing are defined in the Morecambe-ICE Interface Datasheet. The four
+rules below shape the packet and output units.
+
+2.1 Configuration against frames
+--------------------------------
+
+A configuration header is held with ``west_tready`` low while an evaluation
+runs, while a committed frame waits, and while an east packet is open
+(Interface Datasheet, section 8.3). It is taken only after every frame
+committed before it has been evaluated and its result packet has left. A held
+header is not an open packet, so it cannot stop the evaluation that it waits
+for. A configuration therefore applies to the frames whose last beat follows
+its own, whatever the timing of ``east_tready``.
+
+2.2 Frame flags
+---------------
+
+Each result header carries frame flags that describe that evaluation alone,
+among them the non-sticky UPPER_CONVERGED and LOWER_CONVERGED (Interface
+Datasheet, section 4.2). The sticky STATUS flags are copied into the same
+header for diagnosis only.
+
+2.3 Reset notice
+----------------
+
+After every reset the first east packet is a one-beat reset notice with
+``east_tuser`` = 1 and ``east_tlast`` = 1 (Interface Datasheet, section 4.4).
+A result packet cut by the reset ends without ``east_tlast``. A receiver
+applies the requests of a result packet only after ``east_tlast`` on beat 14
+of a packet that began with the header code and kind 0, so a cut packet is
+never applied.
+
+2.4 Input flush after reset
+---------------------------
+
+After every reset the packet unit discards west beats up to and including the
+first beat with ``west_tlast`` (Interface Datasheet, section 8.6), so the tail
+of a cut packet is never decoded, even where a data beat carries the header
+code. A source sends a one-beat NOP header with ``west_tlast`` as its first
+packet after its own reset and after every reset of this block, and the
+discard takes that beat in place of a real packet. Without the flush, a reset
+of this block alone between two packets would discard the next packet whole
+and set no flag. A NOP that arrives when no discard is pending has no effect.
+
+3. Units and Pipeline
+=====================
+
+The units follow the data flow: packet unit, grid buffer, stencil delivery,
+interpolation lanes, X-point tracker, error and gain unit, and output unit.
+An evaluation controller sequences them.
+
+3.1 Packet unit
+---------------
+
+The packet unit parses the west stream behind the west skid buffer. Flux
+beats are written to the grid buffer, one word a beat. Configuration writes go
+to the gain memories, the control-point list and the register file, and a
+READ is passed to the output unit as a read-back packet. Header and length
+errors are handled as the Interface Datasheet, section 3.4, states.
+
+3.2 Grid buffer
+---------------
+
+The grid buffer holds two copies of the grid (A and B), each in four 256x64
+banks. A frame fills a free copy, and its last beat commits the copy. Copies
+are evaluated in commit order and are free again when their evaluation ends.
+Filling and evaluation use different copies, so no bank is read and written in
+one cycle. The place of sample (r, z) and of frame beat b is given in the
+following table.
+
+============== ================================================================
+Quantity       Value
+============== ================================================================
+bank           z mod 4
+word address   (z / 4) x 16 + r / 2
+word bits      psi(r, z) in 31:0 and psi(r + 1, z) in 63:32, for even r
+frame beat b   row z = b / 16, bank (b / 16) mod 4, address
+               (b / 64) x 16 + b mod 16
+============== ================================================================
+
+3.3 Stencil delivery
+--------------------
+
+The stencil scheduler turns a point (R, Z) into a stencil as section 4.2
+defines. The four rows lie in four different banks and are read in parallel.
+At the lower and upper grid edges two or three row slots hold the same row,
+and one read of its bank serves them. A row's four columns span two or three
+words, so the scheduler reads a window of three words, one per bank cycle,
+moved inward at the grid edge. Each cycle puts the four row words on the
+256-bit stencil bus (row slot a in bits 64a + 63 to 64a), after the copy
+select. The lane that owns the point loads the three beats with t, u, the
+column selects and an 8-bit tag naming the point. A stencil starts at most
+once in three cycles, and Newton points have priority.
+
+3.4 Interpolation lanes
+-----------------------
+
+Each of the ``LANES`` lanes generates its weights from t and u (section 4.3)
+and forms both passes of section 4.4 with six 32 x 18 radix-4 Booth
+multipliers. A multiplier takes two pipeline stages, and the 56-bit sum with
+its rounding and saturation a third. Pass 1 needs 48 products (8 cycles) and
+pass 2 needs 24 (4 cycles), so a lane accepts a new point every 12 cycles. The
+results appear a fixed latency after the first stencil beat, planned at about
+15 cycles. Stencils are at least three cycles apart and all lanes have the same
+latency, so lane results never collide. Four lanes together take one point
+in three cycles, the delivery rate.
+
+3.5 X-point tracker
+-------------------
+
+The tracker runs the upper and lower searches side by side (section 4.7). An
+iteration sends the committed estimate as a Newton point, forms the
+determinant, numerators, reciprocal and step from the lane results (section
+4.5), and commits the clamped update (section 4.6). The update register closes
+its loop in one cycle through an 18-bit parallel-prefix subtractor, the window
+compare and the select (section 8.2). The seeds are held in the tracker and
+cleared by reset.
+
+3.6 Error and gain unit
+-----------------------
+
+When both searches have ended, the flux at both final estimates is evaluated,
+then the 60 control points. The error unit forms e_0 to e_59 as the results
+arrive, in any order, and e_60 to e_63 from the final estimates (section 4.8),
+and holds all 64 in 24-bit flops. Eight multiply-accumulate units then form the
+requests (section 4.9). Unit u serves coils u + 8p in passes p = 0 to 2, and
+each cycle both gain memories are read at word p x 64 + k (Interface
+Datasheet, section 5.1), 192 cycles in all. The 24 x 16 product, its rounding
+and the accumulation are separate stages, so the accumulator loop holds one
+40-bit parallel-prefix adder and the saturation select.
+
+3.7 Output unit and evaluation control
+--------------------------------------
+
+The output unit sends result packets, read-back packets and the reset notice,
+never interleaved and in the order of their requests. ``east_tready`` drives
+the load enables of the east output and skid registers directly, because a
+refused beat must be held in the same cycle. The evaluation controller starts
+an evaluation under the conditions of the Interface Datasheet, section 8.2,
+and runs the phases of section 5. An evaluation ends, and frees its copy, when
+its result packet is ready to send, and the next one starts only after that
+packet's last beat has been accepted.
+
+3.8 Memory wrappers
+-------------------
+
+Each macro sits in a wrapper that ties its unused pins and captures its read
+data. The pin connections are given in the following table.
+
+=============== ===============================================================
+Macro pin       Connection
+=============== ===============================================================
+A_MEN           wrapper enable, forced low while ``scan_en`` is high
+A_WEN, A_REN    wrapper enable with the write or the read request
+A_BM            all ones, for whole-word writes
+A_DLY           high
+A_BIST_*        low, the built-in test port is not used
+A_DOUT          capture flop in the wrapper, with no logic in between
+=============== ===============================================================
+
+Read data leaves the wrapper two cycles after the enable.
+
+4. Arithmetic
+=============
+
+This section defines every result bit for bit. The reference model
+(``model/morecambe_ice_model_pkg.sv``) implements these definitions, and the
+RTL must match it exactly.
+
+4.1 Rounding and saturation
+---------------------------
+
+Two operators are used throughout. rnd(v, k) divides the integer v by 2^k
+and rounds to nearest with ties away from zero:
+rnd(v, k) = (v + 2^(k-1)) >> k for v >= 0, and -((-v + 2^(k-1)) >> k) for
+v < 0. satN(v) limits v to the N-bit two's complement range
+[-2^(N-1), 2^(N-1) - 1]. Every intermediate value is exact; no other
+truncation occurs unless stated.
+
+4.2 Grid points and stencils
+----------------------------
+
+A point (R, Z) is given in unsigned 6.10 grid units. If R > 31744 (31.0) it
+is replaced by 31744, and if Z > 64512 (63.0) it is replaced by 64512. Either
+replacement sets the frame flag CLAMPED. The stencil is then formed from
+j = R >> 10, u = R & 1023, i = Z >> 10 and t = Z & 1023. Stencil sample
+s[a][b] (a, b = 0 to 3) is psi(r, z) with r = clip(j - 1 + b, 0, 31) and
+z = clip(i - 1 + a, 0, 63), so edge samples repeat.
+
+4.3 Weights
+-----------
+
+For a 10-bit fraction f (t or u) each lane forms three sets of four 18-bit
+weights. The value weights hold the Catmull-Rom basis at 16 fraction bits:
+
+- Wv0 = rnd(-f^3 + 2048 f^2 - 1048576 f, 15)
+- Wv1 = rnd(3 f^3 - 5120 f^2 + 2^31, 15)
+- Wv2 = rnd(-3 f^3 + 4096 f^2 + 1048576 f, 15)
+- Wv3 = 65536 - Wv0 - Wv1 - Wv2
+
+The first-derivative weights hold the basis derivative at 16 fraction bits:
+
+- Wd0 = rnd(-3 f^2 + 4096 f - 1048576, 5)
+- Wd1 = rnd(9 f^2 - 10240 f, 5)
+- Wd2 = rnd(-9 f^2 + 8192 f + 1048576, 5)
+- Wd3 = -(Wd0 + Wd1 + Wd2)
+
+The fourth weight of each set is formed from the other three after rounding,
+so that a flat map gives exactly its value and a zero gradient. The
+second-derivative weights reach -5, so they are held as w''/8 at 16 fraction
+bits, which equals w'' at 13 fraction bits and is exact:
+
+- Ws0 = 16384 - 24 f
+- Ws1 = 72 f - 40960
+- Ws2 = 32768 - 72 f
+- Ws3 = 24 f - 8192
+
+4.4 Lane passes
+---------------
+
+Each product is a 32-bit sample times an 18-bit weight, kept whole, and each
+sum of four products is formed exactly in 56 bits. Pass 1 runs along Z for
+each column b = 0 to 3, with the weights of t indexed by the row a:
+
+- V[b] = sat32(rnd(sum over a of Wv[a] s[a][b], 16))
+- D[b] = sat32(rnd(sum over a of Wd[a] s[a][b], 16))
+- S[b] = sat32(rnd(sum over a of Ws[a] s[a][b], 13))
+
+Pass 2 runs along R with the weights of u indexed by the column b, and gives
+the six lane results:
+
+- psi    = sat32(rnd(sum over b of Wv[b] V[b], 16))
+- psiR   = sat32(rnd(sum over b of Wd[b] V[b], 16))
+- psiZ   = sat32(rnd(sum over b of Wv[b] D[b], 16))
+- psiRR  = sat32(rnd(sum over b of Ws[b] V[b], 13))
+- psiRZ  = sat32(rnd(sum over b of Wd[b] D[b], 16))
+- psiZZ  = sat32(rnd(sum over b of Wv[b] S[b], 16))
+
+Derivatives are per grid unit.
+
+4.5 Newton step and reciprocal
+------------------------------
+
+At the committed estimate x = (xR, xZ) the tracker takes the six lane
+results and forms, exactly in 65-bit two's complement:
+
+- det = psiRR psiZZ - psiRZ^2
+- nR = psiZZ psiR - psiRZ psiZ
+- nZ = psiRR psiZ - psiRZ psiR
+
+The search ends at x when det >= 0 or when \|det\| < 2^F, with F the
+determinant floor exponent of TOLERANCE. Otherwise, with p the position of
+the leading one of \|det\| (0 to 64), the 12-bit mantissa is
+m = \|det\| >> (p - 11) for p >= 11 and m = \|det\| << (11 - p) otherwise, so
+that 2048 <= m <= 4095. The reciprocal is q = floor((2^24 - 1) / m), a
+13-bit value from 4097 to 8191. Each numerator is scaled to the
+determinant, a = sat18(n >>> (p - 9)) for p >= 9 (arithmetic shift) and
+a = sat18(n << (9 - p)) otherwise. The step component, in 6.10 grid units,
+is d = sat17(-rnd(a q, 12)), which approximates n / det x 1024.
+
+4.6 Position update
+-------------------
+
+Each component of the next estimate is formed in 18-bit two's complement as
+y = x - d, with x zero-extended. If y < min, the component becomes min;
+otherwise, if y > max, it becomes max; otherwise it becomes y. min and max
+are the window's bounds for that component. The new estimate is committed in
+one cycle.
+
+4.7 Search control
+------------------
+
+Each search starts from its seed. After reset, or after a search that did
+not converge, the seed is the window centre, ((min + max) >> 1) per
+component, computed in 17 bits. After a search that converged, the seed is
+its final estimate, clamped to the window (as in section 4.6, in 16 bits) at
+the start of the next search. The window is read at the start of each
+search.
+
+An iteration evaluates the six lane results at x and either ends the search
+(section 4.5) or commits the update. After an update the search ends with
+CONVERGED set when \|dR\| <= tol and \|dZ\| <= tol, with tol the step tolerance.
+It also ends, without CONVERGED, after its eighth update. The iteration
+count is the number of committed updates. A search that ends on the
+determinant sets its DET flag.
+
+4.8 Errors
+----------
+
+When both searches have ended, the flux psi is evaluated at each final
+estimate. psi_X is that of the upper X-point when CONTROL bit 0 is 0 and of
+the lower one otherwise. For i = 0 to 59, with psi_i the flux at control
+point i and psi_ref,i its reference flux,
+e_i = sat24(psi_i - psi_ref,i - psi_X), and ERROR_SATURATED is set when any
+of them saturates. The position errors are, sign-extended to 24 bits:
+
+- e60 = upper R - target upper R
+- e61 = upper Z - target upper Z
+- e62 = lower R - target lower R
+- e63 = lower Z - target lower Z
+
+4.9 Coil requests
+-----------------
+
+For each coil c = 0 to 23 the accumulator starts at 0, and for k = 0 to 63
+in that order the unit forms the 40-bit product P = e_k G[c][k], rounds it
+to h = rnd(P, 8), and adds h into the accumulator, A = sat40(A + h). The
+request is sat24(rnd(A, 7)). REQUEST_SATURATED is set when any add or any
+request saturates.
+
+5. Evaluation Schedule
+======================
+
+An evaluation runs in five phases. The planned cycle counts for eight
+iterations in both searches, the worst case, are given in the following table.
+They assume ``east_tready`` high and no configuration packet between frames,
+and they are planned figures until the workload run measures
+``eval_latency_cycles``.
+
+====================================== ======= ======= =======
+Phase                                  4 lanes 3 lanes 2 lanes
+====================================== ======= ======= =======
+Newton search, 8 x 33 cycles           264     264     264
+flux at both final estimates           20      20      20
+60 control points and lane latency     200     260     380
+gain passes, 192 cycles and pipeline   197     197     197
+result packet, 15 beats                15      15      15
+total                                  696     756     876
+====================================== ======= ======= =======
+
+Control points are issued every 12 / ``LANES`` cycles. The limit is 900
+cycles from the acceptance of a frame's last beat to the acceptance of the
+last beat of its result packet, so the skid buffers, the commit and the east
+registers add a few cycles to these totals. Two lanes leave about 20 cycles
+for those and for any growth of the lane latency, too little to plan on. One
+lane is accepted by the RTL but needs about 1,260 cycles. With four lanes an
+evaluation frees its copy 681 cycles after it starts, well before the frame
+after next needs it, so back-to-back frames are never stalled.
+
+The iteration of one search, from one committed estimate to the next, takes
+at most 40 cycles. The planned budget is given in the following table.
+
+=============================================== ======
+Step                                            Cycles
+=============================================== ======
+stencil address from the committed estimate     1
+three bank reads and their capture              3
+copy select and delivery to the lane            2
+lane, both passes                               15
+determinant and numerators                      3
+reciprocal                                      6
+step, clamp and commit                          3
+total                                           33
+=============================================== ======
+
+The lower search's first stencil follows the upper one's by three cycles,
+because both need the banks, so its first iteration takes 36 cycles. The
+searches then keep that offset and do not wait again. The bound therefore
+holds for a lane latency of up to 19 cycles. These figures are planned until
+the Newton iteration script measures them.
+
+6. Clocking, Reset and Test
+===========================
+
+6.1 Clock and gating
+--------------------
+
+``clk`` is the only clock. It enters on the south edge below the lanes, and
+registers and macros use its rising edge. The insertion delay from the ``clk``
+pin to every sink, macro clock pins and clock gates included, is at most 3.0
+ns at the slow corner. The macro clock pins are tapped ahead of the logic to
+give the read path its skew (section 7).
+
+Clock gating has two levels. Coarse gates (``sg13g2_slgcp_1`` in a wrapper)
+sit together near the root, one for each lane, the tracker, the error and gain
+unit, the output unit, each grid copy's write path and each memory group, and
+each drives the subtree of its unit. Synthesis adds fine gates of the same cell
+on register groups with an enable. All gates have their test enable on
+``scan_en``, so all gated clocks run in shift.
+
+The reset is synchronous, so a unit behind a closed gate would never see it.
+The reset therefore sets the enables of all coarse gates, and the fine gates
+include the reset term in their enable.
+
+In idle only the trunk up to the coarse gates, the west skid buffer, the
+packet unit and the top-level control are clocked. Idle standard-cell power
+is at most 15% of that under the sustained workload. Both figures are the
+block's power less that of the macros, over the idle stretch and over the
+back-to-back frames of the workload run.
+
+6.2 Reset
+---------
+
+``rst_n`` is synchronous and active low, and it reaches control state only.
+Datapath registers have no reset, and the memories keep their contents. The
+effects of a reset are defined in the Interface Datasheet, section 8.6. The
+port-side flops of both skid buffers take ``rst_n`` directly, and ``rst_n``
+also opens the output unit's gate, so ``west_tready`` and ``east_tvalid`` fall
+at the first edge at which ``rst_n`` is sampled low. All other control takes
+the internal reset, which the reset register delays by one cycle.
+
+The minimum reset length is 8 cycles of ``clk``. The sequence that it covers
+is given in the following table.
+
+====== ========================================================================
+Edge   Event
+====== ========================================================================
+1      ``rst_n`` is sampled low, ``west_tready`` and ``east_tvalid`` fall, and
+       the reset register takes the reset
+2      the internal reset clears the ungated control and sets every coarse
+       gate's enable, so the gate latches open while ``clk`` is low
+3      the first edge passes all coarse gates and clears the gated control
+4 to 8 control stages that are cleared by a reset predecessor settle
+====== ========================================================================
+
+A control stage that is cleared through its predecessor in place of a reset
+of its own must lie at most five stages behind a reset flop. The four-state
+reset check holds the design to this rule.
+
+6.3 Scan
+--------
+
+Every flop is a scan flop of the ``sg13g2_sdfrbp_1`` family on one of 16
+chains, from ``scan_in[n]`` to ``scan_out[n]``. The layout flow inserts the
+chains and stitches them by location inside each region, at near equal
+lengths. ``scan_en`` reaches the flops through a dedicated buffer tree. With one
+clock and one edge no lockup latch is needed. Shift runs at 25 MHz, and hold
+in shift is repaired at the fast corner as in functional mode. The memory
+wrappers hold A_MEN low while ``scan_en`` is high, so no memory is written in
+shift.
+
+7. Memories
+===========
+
+The block holds eleven single-port SRAM macros of the PDK, listed in the
+following table.
+
+========================== ================================ ===== =============================
+Use                        Macro                            Count Contents
+========================== ================================ ===== =============================
+grid copy A, banks 0 to 3  RM_IHPSG13_1P_256x64_c2_bm_bist  4     rows z with z mod 4 = bank
+grid copy B, banks 0 to 3  RM_IHPSG13_1P_256x64_c2_bm_bist  4     the same for the other copy
+gain memories 0 and 1      RM_IHPSG13_1P_256x64_c2_bm_bist  2     four Q1.15 gains a word,
+                                                                  words 0 to 191 used
+control-point list         RM_IHPSG13_1P_64x64_c2_bm_bist   1     R, Z and reference flux,
+                                                                  entries 0 to 59 used
+========================== ================================ ===== =============================
+
+The macros' clock-to-output is 5.2 ns at the slow corner in the PDK's Liberty
+view, and 5.5 ns with the 5% derate, which leaves about 0.56 ns of the period.
+Read data therefore enters a capture flop in the wrapper with no logic in
+between, placed within a few tens of micrometres of the macro's pins. The
+macro inputs have over 4 ns of slack (estimate), so the macro clock pins may
+be tapped up to 1 ns ahead of the capture flops. This read path is the
+tightest single path of the block and decides the macro placement.
+
+8. Timing Budget
+================
+
+8.1 Register paths
+------------------
+
+The clock period is 6.25 ns, with 190 ps of setup uncertainty, 50 ps of hold
+uncertainty, and 5% OCV derates early and late on cells and nets. Timing is
+closed in ``func`` and in ``shift`` at the slow corner (1.08 V, 125 C), which
+sets setup, and at the fast corner, which sets hold. About 5.75 ns per cycle
+remain for the flops, logic and wire (section 12). No path passes through a
+macro and then logic. A 32 x 18 multiplier takes two stages, and a 56-bit sum
+with its rounding takes a third.
+
+8.2 Single-cycle loops
+----------------------
+
+Two loops must close in one cycle, back to back, with no multicycle
+exception: the 40-bit saturating accumulator of each multiply-accumulate unit,
+and the clamped position update of each search, which the Newton budget
+counts as one stage. Each register feeds back into itself, so retiming cannot
+shorten them.
+
+Both loops use a parallel-prefix adder. In "Design and Comparative Analysis of
+High Speed and Low Power ALU Using RCA and Sklansky Adders for High-Performance
+Systems" (sections III and VI), the ripple-carry version of a 32-bit ALU in a
+130 nm library kept its critical path in the carry chain and stayed above
+2 ns, while the Sklansky version met 1.0 ns for about 40% more area.
+"8-bit Carry Look-Ahead Adder" (section "How it works") explains why a
+look-ahead or prefix tree grows with the logarithm of the width, where a
+ripple chain grows linearly. Scaled to 40 bits at the slow corner and followed
+by the overflow test and the saturation select, a ripple carry would leave
+little or no margin (estimate). Elsewhere the adder structure is left to
+synthesis.
+
+8.3 Port budgets
+----------------
+
+Port budgets are counted from the mean clock arrival at the block's
+registers, so the insertion delay cancels. Registers on port paths are placed
+within 300 ps of that mean at every corner. The external delays are given in
+the Interface Datasheet, section 9, and the internal share in section 12. The
+tightest port path is ``east_tready``, which drives the load enables of the
+east output and skid registers.
+
+8.4 Exceptions
+--------------
+
+No multicycle or false path is planned. The modes ``func`` and ``shift`` are
+timed separately, each with a fixed value of ``scan_en``.
+
+9. Floorplan
+============
+
+9.1 Core size
+-------------
+
+The core is a rectangle of 1.5 : 1, wider than tall, sized for 62%
+utilization with cells and macros counted together. It is derived in the
+following table from the macro sizes in the PDK's LEF views and the planned
+cell area.
+
+=================================== ===========================================
+Quantity                            Value
+=================================== ===========================================
+256x64 macro                        784.48 x 118.78 um, 0.0932 mm2
+64x64 macro                         784.48 x 64.36 um, 0.0505 mm2
+eleven macros                       0.982 mm2
+standard cells, planned             2.2 mm2 (estimate, 2.1 to 2.5)
+core area at 62%                    (2.2 + 0.98) / 0.62 = 5.13 mm2
+core outline at 1.5 : 1             2,770 x 1,850 um
+=================================== ===========================================
+
+The first synthesis replaces the planned cell area, and the core is then
+resized by the same rule.
+
+9.2 Regions
+-----------
+
+The regions follow the data flow from west to east, as the following table
+shows. Sizes are first estimates, to be adjusted from the first placement's
+density and congestion maps.
+
+==================== ============================= ===========================================
+Region               Place                         Contents
+==================== ============================= ===========================================
+grid column          west edge, 795 um wide,       eight grid banks in four facing pairs with
+                     full height                   their channels, west skid buffer and packet
+                                                   unit in the two middle channels
+gain band            north edge, east of the       gain memories 0 and 1 side by side, with the
+                     grid column, about 320 um     eight multiply-accumulate units and the error
+                     tall                          registers below them
+control-point list   south edge, beside the grid   the 64x64 macro with the stencil scheduler
+                     column                        above it
+lanes                centre, about 2.2 mm2         the lanes side by side along the stencil bus,
+                                                   which leaves the grid channels eastward
+east strip           east edge, about 375 um       tracker, output unit and east skid buffer
+                     wide, full height
+==================== ============================= ===========================================
+
+With about 1.4 mm2 of the cells in the lanes, the lane region runs near 65%
+density, below the level at which congestion between the banks and the lanes
+is expected. The coarse clock gates and the reset register sit near the
+``clk`` pin.
+
+9.3 Macros, channels and keep-outs
+----------------------------------
+
+Every macro keeps orientation R0 or MX, never a 90-degree turn, so that its
+Metal4 supply stripes stay vertical under the horizontal Metal5 straps. Its
+signal pins, all on one long edge, face the logic that they serve. The
+placement is given in the following table.
+
+==================== =========== ==============================================
+Macro                Orientation Place
+==================== =========== ==============================================
+grid A bank k        MX          grid column, below channel k, pins up
+grid B bank k        R0          grid column, above channel k, pins down
+gain memory 0 and 1  R0          north edge, side by side, pins down
+control-point list   MX          south edge, east of the grid column, pins up
+==================== =========== ==============================================
+
+Bank pair k (k = 0 to 3 from south to north) is 387.56 um tall, and the backs
+of neighbouring pairs abut. The stack is 1,550 um tall and centred in the
+column, which leaves about 150 um of rows above and below it. The channel and
+keep-out sizes, starting values for the first placement, are given in the
+following table.
+
+============================== ========= ======================================
+Item                           Size      Use
+============================== ========= ======================================
+grid pair channel              150 um    read capture flops of both banks,
+                                         copy select and write path
+macro halo                     10 um     no cells, around each macro
+grid channel blockage          50%       partial placement blockage, so that
+                                         lane logic does not fill the channels
+============================== ========= ======================================
+
+9.4 Pins and layers
+-------------------
+
+Signals use Metal1 to Metal5. Metal5 and TopMetal1 carry the power grid, and
+TopMetal2 is left to the chip. The pin placement is given in the following
+table.
+
+============================ ====== ========= =================================
+Pins                         Edge   Layer     Position
+============================ ====== ========= =================================
+``west_*``                   west   Metal3    mouths of the two middle grid
+                                              channels
+``east_*``                   east   Metal3    centred at mid-height
+``clk``                      south  Metal4    below the lanes' centroid, east
+                                              of the control-point list
+``rst_n``, ``scan_*``        south  Metal4    beside ``clk``
+VDD, VSS                     core   TopMetal1 vertical straps over the full
+                                              height (section 10)
+============================ ====== ========= =================================
+
+9.5 Floorplan rules
+-------------------
+
+The floorplan check holds the placed design and the flow's settings to the
+following rules:
+
+- the core aspect ratio is 1.5 : 1 within 1%, and the core is sized for 62%
+  utilization within one point,
+- every macro is inside the core in orientation R0 or MX, with its halo,
+- every grid channel carries its partial blockage,
+- every pin is on the edge and layer of section 9.4,
+- no signal wire lies above Metal5,
+- there are 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
+
+10. Power Grid
+==============
+
+The PDK's Metal5 runs horizontally and TopMetal1 vertically. The grid layers
+are given in the following table.
+
+============ ========== =======================================================
+Layer        Direction  Use
+============ ========== =======================================================
+Metal1       horizontal standard-cell rails along the rows
+Metal4       vertical   supply stripes VDD!, VDDARRAY! and VSS! inside each
+                        macro
+Metal5       horizontal straps over each macro, crossing its Metal4 stripes
+                        and joined to the TopMetal1 straps above
+TopMetal1    vertical   core straps over the full height, joined to the
+                        Metal1 rails by via stacks, and the block's supply pins
+TopMetal2    horizontal not used, left to the chip
+============ ========== =======================================================
+
+VDDARRAY! is joined to VDD, and the chip's horizontal TopMetal2 crosses and
+feeds the TopMetal1 pins. Static IR drop is at most 3% of the supply on VDD
+and on VSS, fed from the TopMetal1 pins at the workload's power. The planned
+starting pitch is one VDD and one VSS strap every 100 um, so a Metal1 rail
+segment between two straps serves about 380 um2 of cells. At an assumed
+40 mW per mm2 (estimate) it carries about 13 uA and drops less than 0.1 mV,
+so the drop inside the block is expected far below the limit.
+
+11. Verification Plan
+=====================
+
+The reference model (``morecambe_ice_model_pkg``) implements section 4 and
+the result packet, and the tests check against it. The self-checking
+testbench drives the ports only and is written from this specification and
+the Interface Datasheet. Its runs are listed in the following table.
+
+====================== ========================================================
+Run                    Content
+====================== ========================================================
+``+test=workload``     back-to-back frames and an idle stretch, with the
+                       figures ``eval_latency_cycles`` and
+                       ``west_stall_cycles`` and the activity for power
+``+test=config``       writes and read-backs of every target, reset values,
+                       STATUS clear, configuration behind committed frames
+``+test=bad_packets``  frame length errors and every header and length error
+``+test=backpressure`` random ``east_tready``, and a long read-back held by
+                       ``east_tready`` while frames arrive
+``+test=reset``        minimum-length resets in mid-frame, mid-packet and
+                       mid-result from a random start state, the reset notice,
+                       the NOP flush, and an access in the first cycle after
+                       reset
+``+test=edges``        stencils at the grid edges and points beyond the grid
+``+test=newton``       steps past each window edge, a frame without a saddle
+                       and then one with a saddle, a window rewrite, and frame
+                       flags against sticky flags
+``+test=maps``         flat and linear maps at every fraction, and saddle maps
+``+test=random``       random packet mixes, gaps and ready patterns
+====================== ========================================================
+
+The other tests and checks are listed in the following table. The last five
+are the project's scripts, for targets that the sign-off command does not
+measure.
+
+================================ ==============================================
+Item                             Content
+================================ ==============================================
+model tests                      directed tests of the reference model in
+                                 ``tests/model/model_tb.sv``
+unit tests                       unit testbenches in ``tests/units/``
+sign-off                         ``signoff run`` in ``func`` and ``shift``
+floorplan check                  the rules of section 9.5, in CI
+insertion delay                  clock arrival at every sink, slow corner,
+                                 at most 3.0 ns
+idle power ratio                 at most 15%, from the workload run
+Newton iteration bound           longest interval between two commits of one
+                                 search, at most 40 cycles
+scan shift                       a pattern through every chain of the final
+                                 netlist at 25 MHz
+four-state reset check           after 8 cycles of reset from an unknown
+                                 state, ``west_tready`` and ``east_tvalid``
+                                 are known, and ``east_tlast`` and
+                                 ``east_tuser`` whenever ``east_tvalid`` is
+                                 high
+================================ ==============================================
+
+12. Main Sizes and Margins
+==========================
+
+The main sizes and margins are derived in the following table. The figures
+are planned or estimated until the runs of section 11 measure them.
+
+================================ ================================= ============
+Quantity                         Derivation                        Value
+================================ ================================= ============
+evaluation, four lanes           900 - 696 cycles                  204 cycles
+evaluation, three lanes          900 - 756 cycles                  144 cycles
+copy turnaround, four lanes      1,024 - 681 cycles                343 cycles
+Newton iteration                 40 - 33 cycles                    7 cycles
+first lower Newton iteration     40 - 36 cycles                    4 cycles
+logic per cycle                  (6.25 - 0.19) / 1.05 ns           5.77 ns
+SRAM read path                   6.25 - 0.19 - 5.5 ns              0.56 ns
+west and south input share       6.25 - 0.19 - 2.8 ns              3.26 ns
+east input and output share      6.25 - 0.19 - 3.1 ns              2.96 ns
+shift port share                 40 - 0.19 - 10 ns                 29.81 ns
+minimum reset                    8 - 3 edges                       5 edges
+IR drop                          3% of 1.2 V                       36 mV
+================================ ================================= ============
+
+The lane count follows from the first synthesis, where ``LANES`` is set to the
+value whose cell count comes nearest 105,000. The plan's count for four lanes
+with radix-4 Booth multipliers is 100,000 to 135,000 cells before clock and
+repair buffers, so three lanes, with 144 cycles of margin, are a real outcome.
