@@ -1,0 +1,83 @@
+# ============================================================================
+# settings.tcl : layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set site_name          CoreSite
+set grid_macro         RM_IHPSG13_1P_256x64_c2_bm_bist
+set list_macro         RM_IHPSG13_1P_64x64_c2_bm_bist
+set signal_layers      {Metal2 Metal5}
+set supply_pin_layer   TopMetal1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization   0.62
+set core_aspect        1.5
+# The grid wants the core at least 20 um inside the die. The margins are
+# multiples of the site width (0.48) and of the row height (3.78), so that
+# rows and tracks start in step.
+set core_margin_x      20.16
+set core_margin_y      22.68
+set grid_channel       150.0
+set macro_gap          40.0
+set macro_halo         5.0
+set east_strip_width   120.0
+
+# The channels between macros take a quarter of their area in cells, which
+# holds the capture flops, copy select and write path. At half, lane logic
+# spread into them, and four lanes missed the clock by 3 ns at placement.
+set channel_density    25.0
+
+# Grid bank instances by copy and bank; the other 256x64 macros are the gain
+# memories, and the 64x64 macro is the control-point list.
+set grid_pattern       {g_copy\\?\[([01])\\?\]\.g_bank\\?\[([0-3])\\?\]}
+
+# Pins
+set pin_layer_across   Metal3
+set pin_layer_along    Metal2
+set east_pin_band      140.0
+set south_pin_band     240.0
+set pin_spacing        1.68
+
+# Track pitches on Metal1 to Metal5, in step with the cell pins
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.44
+set strap_width        2.2
+set strap_pitch        75.6
+set strap_offset       13.6
+set macro_strap_layer  Metal5
+set macro_strap_width  1.8
+set macro_strap_pitch  20.0
+set macro_strap_offset 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port   scan_en
+set scan_twins {
+    sg13g2_dfrbp_1     sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2     sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1    sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2    sg13g2_sdfrbpq_2
+}
+set clock_gate_cell    sg13g2_slgcp_1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.65
+set layout_dont_use    {sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+                        sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
