@@ -52,7 +52,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=config",
+      "+test=bad_packets",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=edges",
+      "+test=newton",
+      "+test=maps",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

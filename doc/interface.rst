@@ -347,9 +347,11 @@ cycle in which its first beat is offered to the transfer of its last beat.
 8.3 Configuration against evaluation
 ------------------------------------
 
-A configuration header is held (``west_tready`` low) while an evaluation
-runs, while any committed copy waits for evaluation, and while an east
-packet is open. A held header does not count as an open packet. A
+A configuration header is held in the block's input register, with
+``west_tready`` low behind it, while an evaluation runs, while any committed
+copy waits for evaluation, and while an east packet is open. Up to two beats
+of the packet (the header and the first data beat) can be transferred before
+``west_tready`` falls, because ``west_tready`` is registered. A held header does not count as an open packet. A
 configuration therefore applies to exactly those frames whose last beat
 follows its own last beat on the west stream, whatever the timing of
 ``east_tready``.
