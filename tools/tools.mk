@@ -32,8 +32,35 @@ SYNTH_DONT_USE  := sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* \
 
 LAYOUT_THREADS  ?= 4
 PLACE_THREADS   ?= 8
+ROUTE_THREADS   ?= 8
 LAYOUT_RUN       = $(LAYOUT_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit
 PLACE_RUN        = $(LAYOUT_TOOL) -no_splash -threads $(PLACE_THREADS) -exit
+ROUTE_RUN        = $(LAYOUT_TOOL) -no_splash -threads $(ROUTE_THREADS) -exit
+
+# The tree builder turns the macros' pin latencies into early taps, and keeps
+# the registers' skew within the port register window.
+export CTS_TOOL_ARGS := -latency_as_skew -max_skew 0.25
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# $(call SIMULATE,FILE_LIST,TOP,SEED)
+SIMULATE = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps
+
+# The same with MODULE started from random two-state values drawn from SEED
+# $(call SIMULATE_RANDOM_START,FILE_LIST,TOP,SEED,MODULE)
+SIMULATE_RANDOM_START = $(call SIMULATE,$(1),$(2),$(3)) --two-state=random:$(3) --two-state-module $(4)
+
+# Netlists run without the timing checks of their cell and macro models
+# $(call SIMULATE_NETLIST,FILE_LIST,TOP,SEED)
+SIMULATE_NETLIST = $(call SIMULATE,$(1),$(2),$(3)) -nospecify
+
+# Activity of SCOPE from FROM to TO in ps, written as SAIF. The run stops at
+# TO with a nonzero status, so SAIF's duration tells whether it got there.
+# $(call SIMULATE_ACTIVITY,FILE_LIST,TOP,SEED,SAIF,SCOPE,FROM,TO)
+SIMULATE_ACTIVITY = $(call SIMULATE_NETLIST,$(1),$(2),$(3)) --activity $(4) --activity-scope $(5) \
+                    --activity-from $(6) -timeout $(7)
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -41,9 +68,12 @@ PLACE_RUN        = $(LAYOUT_TOOL) -no_splash -threads $(PLACE_THREADS) -exit
 
 EQUIV_THREADS   ?= 4
 EQUIV_WALL_S    ?= 3600
-EQUIV_REFERENCE  = $(SYNTHESIS_TOOL) ref
 EQUIV_JOB       := tools/equivalence.yaml
 EQUIV_RUN        = $(EQUIVALENCE_TOOL) --config
+
+# $(call EQUIV_REFERENCE,TOP,PARAMETERS,LIBERTY_FILES,OUTPUT,FINDINGS,SOURCES)
+EQUIV_REFERENCE  = $(SYNTHESIS_TOOL) ref --top $(1) $(foreach parameter,$(2),-G $(parameter)) \
+                   $(foreach lib,$(3),--lib $(lib)) -o $(4) --findings $(5) $(6)
 
 # ----------------------------------------------------------------------------
 # Versions
