@@ -39,9 +39,16 @@ export STDCELL_LEF      := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export SRAM_LEFS        := $(foreach m,$(SRAMS),$(PLATFORM)/lef/$(m).lef)
 export STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_SLOW_LIBS   := $(foreach m,$(SRAMS),$(PLATFORM)/lib/$(m)_slow_1p08V_125C.lib)
+export STDCELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_FAST_LIBS   := $(foreach m,$(SRAMS),$(PLATFORM)/lib/$(m)_fast_1p32V_m55C.lib)
 export PLATFORM_RC      := $(PLATFORM)/setRC.tcl
+export RCX_RULES        := $(PLATFORM)/IHP_rcx_patterns.rules
+export STDCELL_GDS      := $(PLATFORM)/gds/sg13g2_stdcell.gds
+export SRAM_GDS         := $(foreach m,$(SRAMS),$(PLATFORM)/gds/$(m).gds)
+export LAYER_MAP        := $(PLATFORM)/sg13g2.map
 
-KIT_FILES := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(PLATFORM_RC)
+KIT_FILES := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) \
+             $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS) $(PLATFORM_RC)
 export SIGNOFF_SDC_DIR  := /opt/signoff
 export SYNTH_DONT_USE CLOCK_GATE_CELL SYNTH_THREADS
 
@@ -75,10 +82,10 @@ endef
 
 FORCE:
 
-.PHONY: all synth floorplan scan power_grid place picture floorplan-check \
-        equivalence lanes versions clean-flow
+.PHONY: all synth floorplan scan power_grid place scan_chains cts global_route route final gds \
+        picture floorplan-check equivalence lanes versions clean-flow
 
-all: place
+all: gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -138,17 +145,82 @@ $(BUILD)/2_3_power_grid.odb $(BUILD)/2_3_power_grid.def &: $(BUILD)/2_3_power_gr
 	$(call logged,2_3_power_grid,$(LAYOUT_RUN) flow/power_grid.tcl)
 
 # ----------------------------------------------------------------------------
-# Placement
+# Placement and scan chains
 # ----------------------------------------------------------------------------
 
 place: $(BUILD)/3_place.odb
+scan_chains: $(BUILD)/3_2_scan_chains.odb
 
-$(BUILD)/3_place.digest: $(BUILD)/2_3_power_grid.odb $(FLOW_COMMON) flow/placement.tcl $(SDC_FILE) FORCE
+$(BUILD)/3_1_place_global.digest: $(BUILD)/2_3_power_grid.odb $(FLOW_COMMON) flow/placement.tcl $(SDC_FILE) FORCE
+	$(call write_digest,$(PLACE_RUN))
+
+$(BUILD)/3_1_place_global.odb $(BUILD)/3_1_place_global.def &: $(BUILD)/3_1_place_global.digest
+	$(call logged,3_1_place_global,$(PLACE_RUN) flow/placement.tcl)
+
+$(BUILD)/3_2_scan_chains.digest: $(BUILD)/3_1_place_global.odb $(FLOW_COMMON) flow/scan_chains.tcl FORCE
+	$(call write_digest,$(LAYOUT_RUN))
+
+$(BUILD)/3_2_scan_chains.odb $(BUILD)/3_2_scan_chains.def $(BUILD)/scan_chains.txt &: $(BUILD)/3_2_scan_chains.digest
+	$(call logged,3_2_scan_chains,$(LAYOUT_RUN) flow/scan_chains.tcl)
+
+$(BUILD)/3_place.digest: $(BUILD)/3_2_scan_chains.odb $(FLOW_COMMON) flow/place_repair.tcl $(SDC_FILE) FORCE
 	$(call write_digest,$(PLACE_RUN))
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_place.digest
-	$(call logged,3_place,$(PLACE_RUN) flow/placement.tcl)
+	$(call logged,3_place,$(PLACE_RUN) flow/place_repair.tcl)
 	@cat $(REPORTS)/3_place_summary.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.digest: $(BUILD)/3_place.odb $(FLOW_COMMON) flow/clock.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
+	$(call write_digest,$(LAYOUT_RUN) $(CTS_TOOL_ARGS))
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/4_cts.digest
+	$(call logged,4_cts,$(LAYOUT_RUN) flow/clock.tcl)
+	@cat $(REPORTS)/4_cts_summary.txt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_1_global_route.digest: $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
+	$(call write_digest,$(ROUTE_RUN))
+
+$(BUILD)/5_1_global_route.odb $(BUILD)/5_1_global_route.def &: $(BUILD)/5_1_global_route.digest
+	$(call logged,5_1_global_route,$(ROUTE_RUN) flow/global_route.tcl)
+	@cat $(REPORTS)/5_1_global_route_summary.txt
+
+$(BUILD)/5_2_route.digest: $(BUILD)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
+	$(call write_digest,$(ROUTE_RUN))
+
+$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def $(BUILD)/5_2_route.spef &: $(BUILD)/5_2_route.digest
+	$(call logged,5_2_route,$(ROUTE_RUN) flow/route.tcl)
+	@cat $(REPORTS)/5_2_route_summary.txt
+
+# ----------------------------------------------------------------------------
+# ECO and GDS
+# ----------------------------------------------------------------------------
+
+final: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.digest: $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
+	$(call write_digest,$(ROUTE_RUN))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.digest
+	$(call logged,6_final,$(ROUTE_RUN) flow/eco.tcl)
+	@cat $(REPORTS)/6_final_summary.txt
+
+# The GDS merge runs in KLayout from the kit's own files, which stay in place.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(KIT_FILES) $(STDCELL_GDS) $(SRAM_GDS)
+	$(call logged,6_gds,klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP))
 
 # ----------------------------------------------------------------------------
 # Picture and floorplan check
@@ -177,9 +249,9 @@ equivalence: $(BUILD)/1_synth.v $(EQUIV_JOB)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs $(LOGS)
 	@cp $(BUILD)/1_synth.v $(EQUIV_DIR)/inputs/netlist.v
 	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
-	$(call logged,equivalence_reference,$(EQUIV_REFERENCE) --top $(TOP) $(if $(LANES),-G LANES=$(LANES)) \
-	    $(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--lib $(lib)) \
-	    -o $(EQUIV_DIR)/inputs/reference.v --findings $(EQUIV_DIR)/inputs/findings.txt $(RTL_FILES))
+	$(call logged,equivalence_reference,$(call EQUIV_REFERENCE,$(TOP),$(if $(LANES),LANES=$(LANES)), \
+	    $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),$(EQUIV_DIR)/inputs/reference.v, \
+	    $(EQUIV_DIR)/inputs/findings.txt,$(RTL_FILES)))
 	@sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
 	     -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 	     $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
@@ -194,4 +266,220 @@ versions:
 
 clean-flow:
 	rm -rf $(BUILD)/*.digest $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/1_synth.v $(SYNTH_DIR) \
-	       $(REPORTS) $(LOGS)
+	       $(BUILD)/6_final.* $(BUILD)/scan_chains.txt $(REPORTS) $(LOGS)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+MEASURE := build/measure
+
+.PHONY: newton-bound four-state random-start layout-netlist four-state-netlist clock-insertion idle-power \
+        scan-shift
+
+# Newton iteration interval with every search at eight updates
+NEWTON_LIMIT    ?= 40
+NEWTON_PLUSARGS ?=
+
+newton-bound:
+	@mkdir -p $(MEASURE)
+	@echo "newton bound > $(MEASURE)/newton_bound.log"
+	@status=0; $(call SIMULATE,tests/newton_bound/newton_bound_tb.f,newton_bound_tb,1) $(NEWTON_PLUSARGS) \
+	    > $(MEASURE)/newton_bound.log 2>&1 || status=$$?; \
+	python3 scripts/check_newton_bound.py $(MEASURE)/newton_bound.log --status $$status --limit $(NEWTON_LIMIT)
+
+# Outputs known after a minimum reset from an unknown state
+FOUR_STATE_PLUSARGS ?=
+
+four-state:
+	@mkdir -p $(MEASURE)
+	@echo "four-state reset > $(MEASURE)/four_state.log"
+	@status=0; $(call SIMULATE,tests/four_state/four_state_tb.f,four_state_tb,1) $(FOUR_STATE_PLUSARGS) \
+	    > $(MEASURE)/four_state.log 2>&1 || status=$$?; \
+	python3 scripts/check_four_state.py $(MEASURE)/four_state.log --status $$status
+
+# The same bench and the top-level testbench from random two-state starts
+RANDOM_SEEDS ?= 1 2 3
+RANDOM_RUNS  ?= test=reset test=workload
+
+random-start:
+	@mkdir -p $(MEASURE)/random
+	@failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	    log=$(MEASURE)/random/four_state_$$seed.log; \
+	    status=0; $(call SIMULATE_RANDOM_START,tests/four_state/four_state_tb.f,four_state_tb,$$seed,$(TOP)) \
+	        > $$log 2>&1 || status=$$?; \
+	    echo "four-state bench, random start $$seed"; \
+	    python3 scripts/check_four_state.py $$log --status $$status || failed=1; \
+	    for run in $(RANDOM_RUNS); do \
+	        log=$(MEASURE)/random/$${run#test=}_$$seed.log; \
+	        status=0; $(call SIMULATE_RANDOM_START,tb/morecambe_ice_tb.f,morecambe_ice_tb,$$seed,$(TOP)) \
+	            +$$run > $$log 2>&1 || status=$$?; \
+	        if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	            echo "PASS testbench +$$run, random start $$seed"; \
+	        else \
+	            echo "FAIL testbench +$$run, random start $$seed (status $$status, $$log)"; failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The latest layout database, its netlist and, for the final one, its SPEF.
+# These checks read the flow's results but never build them, so a check
+# never starts a layout run.
+LAYOUT_DEF  ?= $(firstword $(wildcard $(BUILD)/6_final.def $(BUILD)/5_2_route.def $(BUILD)/4_cts.def \
+                                      $(BUILD)/3_place.def) $(BUILD)/3_place.def)
+LAYOUT_SPEF ?= $(if $(findstring 6_final,$(LAYOUT_DEF)),$(wildcard $(BUILD)/6_final.spef))
+NETLIST     := $(MEASURE)/netlist.v
+
+# The layout is copied first, because the flow may rewrite it while the
+# simulations run, and the power analysis must read the simulated netlist.
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+LAYOUT_COPY := $(MEASURE)/layout.def
+SPEF_COPY   := $(if $(LAYOUT_SPEF),$(MEASURE)/layout.spef)
+
+layout-netlist:
+	@mkdir -p $(MEASURE)
+	@test -f $(LAYOUT_DEF) || { echo "FAIL no layout database $(LAYOUT_DEF)"; exit 1; }
+	@cp $(LAYOUT_DEF) $(LAYOUT_COPY)
+	@rm -f $(MEASURE)/layout.spef
+	@$(if $(LAYOUT_SPEF),cp $(LAYOUT_SPEF) $(SPEF_COPY))
+	@rm -f $(MEASURE)/scan_chains.txt
+	@if [ -f $(SCAN_CHAINS) ]; then cp $(SCAN_CHAINS) $(MEASURE)/scan_chains.txt; fi
+	@echo "netlist of $(LAYOUT_DEF) > $(MEASURE)/netlist.log"
+	@env DEF_FILE=$(LAYOUT_COPY) NETLIST_FILE=$(NETLIST) $(LAYOUT_RUN) scripts/write_netlist.tcl \
+	    > $(MEASURE)/netlist.log 2>&1 || { tail -n 5 $(MEASURE)/netlist.log; exit 1; }
+
+# Gate-level models: cells from the slow Liberty, the clock gate that
+# Liberty leaves out, and the kit's SRAM models
+CELL_MODELS := $(MEASURE)/cells/cells.v
+SRAM_MODELS := $(foreach m,core_behavioral 256x64_c2 64x64_c2,\
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_bm_bist.v)
+GATE_MODELS := $(CELL_MODELS) tb/cells/sg13g2_slgcp_1.v $(SRAM_MODELS)
+
+$(CELL_MODELS): $(STDCELL_SLOW_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# Clock insertion delay to every sink
+INSERTION_LIMIT_NS ?= 3.0
+
+clock-insertion:
+	@mkdir -p $(MEASURE)
+	@test -f $(LAYOUT_DEF) || { echo "FAIL no layout database $(LAYOUT_DEF)"; exit 1; }
+	@echo "clock insertion on $(LAYOUT_DEF) > $(MEASURE)/clock_insertion.log"
+	@status=0; env DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) \
+	    SINKS_FILE=$(MEASURE)/clock_sinks.txt $(LAYOUT_RUN) scripts/clock_insertion.tcl \
+	    > $(MEASURE)/clock_insertion.log 2>&1 || status=$$?; \
+	grep -E '^(INSERTION|FIGURE|PASS|FAIL)' $(MEASURE)/clock_insertion.log || tail -n 5 $(MEASURE)/clock_insertion.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS clock_insertion_ns' $(MEASURE)/clock_insertion.log; then \
+	    echo "FAIL clock-insertion (status $$status)"; exit 1; \
+	fi
+
+# The four-state reset check on the layout's netlist, where no RTL
+# condition can hide an unknown
+four-state-netlist: layout-netlist $(GATE_MODELS)
+	@printf '%s\n' $(GATE_MODELS) $(NETLIST) tests/four_state/four_state_tb.sv > $(MEASURE)/four_state_netlist.f
+	@echo "four-state reset on the netlist of $(LAYOUT_DEF) > $(MEASURE)/four_state_netlist.log"
+	@status=0; $(call SIMULATE_NETLIST,$(MEASURE)/four_state_netlist.f,four_state_tb,1) $(FOUR_STATE_PLUSARGS) \
+	    > $(MEASURE)/four_state_netlist.log 2>&1 || status=$$?; \
+	python3 scripts/check_four_state.py $(MEASURE)/four_state_netlist.log --status $$status
+
+# Shift through every chain at 40 ns
+SCAN_DIR := $(MEASURE)/scan
+
+scan-shift: layout-netlist $(GATE_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan shift on $(LAYOUT_DEF) > $(SCAN_DIR)/scan_shift.log"
+	@lengths=$$(python3 scripts/check_scan_shift.py lengths $(MEASURE)/scan_chains.txt $(NETLIST)) || { echo "$$lengths"; exit 1; }; \
+	printf '%s\n' $(GATE_MODELS) $(NETLIST) tests/scan_shift/scan_shift_tb.sv > $(SCAN_DIR)/scan_shift.f; \
+	status=0; $(call SIMULATE_NETLIST,$(SCAN_DIR)/scan_shift.f,scan_shift_tb,1) $$lengths \
+	    > $(SCAN_DIR)/scan_shift.log 2>&1 || status=$$?; \
+	python3 scripts/check_scan_shift.py report $(SCAN_DIR)/scan_shift.log --status $$status
+
+# Idle against workload power, from the workload run on the layout's netlist
+POWER_DIR      := $(MEASURE)/power
+POWER_SCOPE    := morecambe_ice_tb.dut
+POWER_LIB_DIR  := $(PLATFORM)/lib
+POWER_LIBS_typ := $(POWER_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach m,$(SRAMS),$(POWER_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
+POWER_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+idle-power: layout-netlist $(GATE_MODELS)
+	@mkdir -p $(POWER_DIR)
+	@printf '%s\n' $(GATE_MODELS) $(NETLIST) $(BENCH_FILES) > $(POWER_DIR)/workload.f
+	@echo "workload run on the netlist of $(LAYOUT_DEF) > $(POWER_DIR)/workload.log"
+	@status=0; $(call SIMULATE_NETLIST,$(POWER_DIR)/workload.f,morecambe_ice_tb,1) +test=workload \
+	    > $(POWER_DIR)/workload.log 2>&1 || status=$$?; \
+	python3 scripts/check_idle_power.py windows $(POWER_DIR)/workload.log > $(POWER_DIR)/windows.txt || \
+	    { cat $(POWER_DIR)/windows.txt; exit 1; }; \
+	read busy_from busy_to idle_from idle_to < $(POWER_DIR)/windows.txt; \
+	rm -f $(POWER_DIR)/*.saif; \
+	for window in busy idle; do \
+	    if [ $$window = busy ]; then from=$$busy_from; to=$$busy_to; else from=$$idle_from; to=$$idle_to; fi; \
+	    echo "activity $$window $$from to $$to ps > $(POWER_DIR)/$$window.saif"; \
+	    $(call SIMULATE_ACTIVITY,$(POWER_DIR)/workload.f,morecambe_ice_tb,1,$(POWER_DIR)/$$window.saif,$(POWER_SCOPE),$$from,$$to) \
+	        +test=workload > $(POWER_DIR)/$$window.log 2>&1 || true; \
+	    for corner in typ slow; do \
+	        if [ $$corner = typ ]; then libs="$(POWER_LIBS_typ)"; else libs="$(POWER_LIBS_slow)"; fi; \
+	        env DEF_FILE=$(LAYOUT_COPY) SPEF_FILE=$(SPEF_COPY) LIBERTY_FILES="$$libs" \
+	            SAIF_FILE=$(POWER_DIR)/$$window.saif SAIF_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	            $(LAYOUT_RUN) scripts/window_power.tcl > $(POWER_DIR)/$${window}_$$corner.rpt 2>&1 || \
+	            { tail -n 5 $(POWER_DIR)/$${window}_$$corner.rpt; exit 1; }; \
+	    done; \
+	done; \
+	python3 scripts/check_idle_power.py report $(POWER_DIR) --workload-status $$status --layout $(LAYOUT_DEF)
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+UNIT_TESTS := $(basename $(notdir $(wildcard tests/units/*_tb.f)))
+TEST_LOGS  := build/tests
+
+model-test:
+	@mkdir -p $(TEST_LOGS)
+	$(call SIMULATE,tests/model/model_tb.f,model_tb,1) > $(TEST_LOGS)/model_tb.log 2>&1 || { tail -20 $(TEST_LOGS)/model_tb.log; exit 1; }
+	@tail -1 $(TEST_LOGS)/model_tb.log
+
+unit-tests:
+	@mkdir -p $(TEST_LOGS)
+	@for test in $(UNIT_TESTS); do \
+	    echo "unit test $$test"; \
+	    $(call SIMULATE,tests/units/$$test.f,$$test,1) > $(TEST_LOGS)/$$test.log 2>&1 || { tail -20 $(TEST_LOGS)/$$test.log; exit 1; }; \
+	    tail -1 $(TEST_LOGS)/$$test.log; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/morecambe_ice.toml
+SIGNOFF_OUT    := build/signoff
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+signoff-early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
+
+size-check: $(BUILD)/1_synth.v
+	python3 scripts/check_size.py $(BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_STEPS := model-test unit-tests signoff-function place size-check equivalence signoff-early floorplan-check
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -80,8 +80,8 @@ set point_list [lindex $point_lists 0]
 
 # The grid column stacks four facing pairs, and the north edge holds the grid
 # column and both gain memories side by side, which bound the core from below.
-set pair_pitch   [expr {2 * $grid_height + $grid_channel}]
-set least_height [expr {4 * $pair_pitch}]
+set pair_pitch   [expr {2 * $grid_height + $grid_channel + $pair_gap}]
+set least_height [expr {4 * $pair_pitch - $pair_gap}]
 set least_width  [expr {3 * $grid_width + 2 * $macro_gap + $east_strip_width}]
 
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
@@ -137,7 +137,8 @@ proc add_blockage {x0 y0 x1 y1 {density 100.0}} {
 }
 
 # Grid column: copy 0 (A) bank k mirrored below copy 1 (B) bank k, pins
-# facing each other across the channel, backs of neighbouring pairs abutting.
+# facing each other across the channel, backs of neighbouring pairs one gap
+# apart.
 set stack_y  [expr {$core_y0 + [snap [expr {($core_height - $least_height) / 2}] $row_height]}]
 set channels {}
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -150,6 +151,11 @@ for {set bank 0} {$bank < 4} {incr bank} {
     add_blockage $core_x0 $channel_y [expr {$core_x0 + $grid_width}] $high_y $channel_density
 }
 set column_x1 [expr {$core_x0 + $grid_width}]
+
+# The rows above the grid stack reach the rest of the core only through the
+# gap beside the first gain memory, where lane logic placed there overflowed
+# the global routes, so they take no cells.
+add_blockage $core_x0 $high_y $column_x1 $core_y1
 
 # Gain memories on the north edge, pins facing down
 set gain_x [snap [expr {$column_x1 + $macro_gap}] $site_width]

@@ -13,33 +13,6 @@ if {$scan_enable eq "NULL"} {
     error "scan: no net $scan_enable_port"
 }
 
-# Moves an instance pin to another net, and drops a tie cell or net that
-# is left with nothing to drive.
-proc reconnect {iterm net} {
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    if {$old eq "NULL" || [$old getName] eq [$net getName]} {
-        return
-    }
-    set loads [llength [$old getBTerms]]
-    foreach other [$old getITerms] {
-        if {[$other isInputSignal]} {
-            incr loads
-        }
-    }
-    if {$loads} {
-        return
-    }
-    foreach other [$old getITerms] {
-        set cell [$other getInst]
-        if {[string match sg13g2_tie* [[$cell getMaster] getName]]} {
-            odb::dbInst_destroy $cell
-        }
-    }
-    odb::dbNet_destroy $old
-}
-
 # ----------------------------------------------------------------------------
 # Flop swap
 # ----------------------------------------------------------------------------

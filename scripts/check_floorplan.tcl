@@ -38,6 +38,7 @@ set target_aspect      1.5
 set utilization_growth 0.10
 set signal_bottom      Metal2
 set signal_top         Metal5
+set wire_bottom        Metal1
 set supply_layer       TopMetal1
 set core_inset         20.0
 
@@ -145,7 +146,8 @@ if {[llength $macros] != 11 || [llength $gains] != 2 || [llength $lists] != 1} {
     lappend problems "found [llength $macros] macros, [llength $gains] gain memories, [llength $lists] lists"
 }
 
-# Grid column: copy 0 mirrored below copy 1 across the channel, pairs abutting
+# Grid column: copy 0 mirrored below copy 1 across the channel, pairs one gap
+# apart
 set channels {}
 for {set bank 0} {$bank < 4} {incr bank} {
     if {![dict exists $banks 0 $bank] || ![dict exists $banks 1 $bank]} {
@@ -167,8 +169,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
         }
     }
     set below [expr {$bank - 1}]
-    if {$bank > 0 && [[$low getBBox] yMin] != [[[dict get $banks 1 $below] getBBox] yMax]} {
-        lappend problems "grid pair $bank does not abut the pair below"
+    if {$bank > 0} {
+        set pair_space [microns [expr {[[$low getBBox] yMin] - [[[dict get $banks 1 $below] getBBox] yMax]}]]
+        if {abs($pair_space - $pair_gap) > 0.01} {
+            lappend problems [format "grid pair %d stands %.2f um above the pair below, not %.2f" \
+                $bank $pair_space $pair_gap]
+        }
     }
     lappend channels [list [[$low getBBox] yMax] [[$high getBBox] yMin]]
 }
@@ -333,7 +339,7 @@ set held  0
 set enables [dict create]
 foreach cell $cells {
     set master [[$cell getMaster] getName]
-    if {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
+    if {[regexp {^sg13g2_(df|dlh|dll)} $master]} {
         lappend problems "[$cell getName] is a $master without scan"
     }
     if {[string match sg13g2_sdf* $master] || $master eq $clock_gate_cell} {
@@ -360,11 +366,103 @@ if {!$flops} {
 verdict scan $problems "($flops scan flops, $held not yet stitched)"
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set target_chains 16
+set length_spread 1
+
+# Scan data pins and output ports that a net reaches through buffers and
+# inverters, each with the parity of the inverters on the way
+proc scan_loads {net} {
+    set found {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net inverted
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName] $inverted]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst $inverted]
+            } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+                lappend queue [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+            }
+        }
+    }
+    return $found
+}
+
+set problems {}
+set lengths  {}
+set on_chain [dict create]
+for {set chain 0} {$chain < $target_chains} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        lappend problems "scan_in\[$chain\] is not connected"
+        continue
+    }
+    set net    [$input getNet]
+    set length 0
+    set end    ""
+    while {$length <= $flops} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            set end "[llength $loads] scan loads after $length flops"
+            break
+        }
+        lassign [lindex $loads 0] kind load inverted
+        if {$inverted} {
+            set end "an inversion after $length flops"
+            break
+        }
+        if {$kind eq "port"} {
+            set end $load
+            break
+        }
+        if {[dict exists $on_chain [$load getName]]} {
+            set end "[$load getName] a second time"
+            break
+        }
+        dict set on_chain [$load getName] $chain
+        incr length
+        set net [[$load findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            set end "[$load getName] with Q open"
+            break
+        }
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        lappend problems "chain $chain from scan_in\[$chain\] ends at $end"
+    }
+    lappend lengths $length
+}
+if {[dict size $on_chain] != $flops} {
+    lappend problems "[expr {$flops - [dict size $on_chain]}] scan flops are on no chain"
+}
+set lengths [lsort -integer $lengths]
+if {[llength $lengths] && [lindex $lengths end] - [lindex $lengths 0] > $length_spread} {
+    lappend problems "chain lengths from [lindex $lengths 0] to [lindex $lengths end]"
+}
+verdict chains $problems "([llength $lengths] chains of [lindex $lengths 0] to [lindex $lengths end] flops)"
+
+# ----------------------------------------------------------------------------
 # Routing layers and supply pins
 # ----------------------------------------------------------------------------
 
+# The router works on Metal2 to Metal5, and reaches cell pins on Metal1.
 set tech [ord::get_db_tech]
-set low  [[$tech findLayer $signal_bottom] getRoutingLevel]
+set low  [[$tech findLayer $wire_bottom] getRoutingLevel]
 set high [[$tech findLayer $signal_top] getRoutingLevel]
 
 set problems {}
@@ -385,16 +483,19 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} {
-                continue
-            }
-            set level [[$shape getTechLayer] getRoutingLevel]
-            if {$level < $low || $level > $high} {
-                lappend problems "[$net getName] is routed on [[$shape getTechLayer] getName]"
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            continue
+        }
+        set level [[$decoder getLayer] getRoutingLevel]
+        if {$level < $low || $level > $high} {
+            lappend problems "[$net getName] is routed on [[$decoder getLayer] getName]"
+            break
         }
     }
 }
