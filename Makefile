@@ -459,7 +459,21 @@ SIGNOFF_CONFIG := signoff/morecambe_ice.toml
 SIGNOFF_OUT    := build/signoff
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Routed layout: legality, supplies, routing, antennas and timing
+signoff-layout: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
+	    --out $(SIGNOFF_OUT)/layout
+
+# Every check, on the full rebuild
+signoff-all: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/morecambe_ice
+
+OWN_CHECKS := size-check floorplan-check newton-bound four-state clock-insertion scan-shift idle-power
+
+signoff: signoff-all
+	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; [ $$failed -eq 0 ]
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
@@ -471,7 +485,8 @@ size-check: $(BUILD)/1_synth.v
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := model-test unit-tests signoff-function place size-check equivalence signoff-early floorplan-check
+CI_STEPS := model-test unit-tests signoff-function gds size-check equivalence signoff-early floorplan-check \
+            signoff-layout newton-bound four-state clock-insertion scan-shift
 
 ci:
 	@passed=0; failed=0; failures=""; \

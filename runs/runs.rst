@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. runs.rst : table of layout runs
+.. ===========================================================================
+
+==================
+Morecambe-ICE Runs
+==================
+
+1. Run Table
+============
+
+Every run that decided something is listed below with the stage it reached
+and its main figures. Slack is at the slow corner in ``func`` with estimated
+parasitics up to placement, 5% derates and 190 ps setup uncertainty. Hold,
+overflow and DRC count are given once a run reaches the clock tree and
+routing.
+
+=== ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
+No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area mm2   Record
+=== ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
+1   5759df1    synthesis   2, 3, 4    n/a     n/a      n/a   n/a      n/a   1.57 (2)   01_first_synthesis.rst
+2   5759df1    placement   3          -1.049  -39.63   n/a   n/a      n/a   2.30       02_first_placement.rst
+3   5759df1    placement   4          -1.032  -56.72   n/a   n/a      n/a   2.71       02_first_placement.rst
+4   0441e41    placement   2          -0.082  -0.653   n/a   n/a      n/a   1.87       02_first_placement.rst
+=== ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
+
+Areas are standard-cell areas. The eleven macros add 0.98 mm2 in every run.
