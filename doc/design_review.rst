@@ -13,110 +13,129 @@ The plan was reviewed against the requirements before design work by working
 concrete cases through it: area and pins against the floorplan, budgets
 across ports and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R11 and N1 came from the first review, and cases (a)
-to (d) from a second review of the plan after its fixes. Each finding is
-listed in the following table with its failing case, its severity, the fix or
-the reason for none, and the test or run that covers it.
+to (d) from a second review of the plan after its fixes. Rows L1 and L2 are
+the two changes to the floorplan that the layout runs forced, each with the
+run that showed the fault. Each finding is listed in the following table with
+its failing case, its severity, the fix or the reason for none, and the test
+or run that covers it.
 
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| ID   | Failing case                             | Severity | Fix or reason for none               | Covered by               |
-+======+==========================================+==========+======================================+==========================+
-| R1   | A coarse gate that is closed or unknown  | high     | Every coarse gate's enable is set by | four-state reset check,  |
-|      | at power-up hides the synchronous reset  |          | the reset, and the 8-cycle minimum   | ``+test=reset`` from a   |
-|      | from its unit, and ``east_tvalid`` keeps |          | reset counts the gate's latency.     | random start state       |
-|      | its power-up value through the reset.    |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R2   | At the window Z 48 to 62 with x = 60.0   | high     | d is saturated to 17 bits, and the   | ``+test=newton``, model  |
-|      | and d = -5.0, x - d wraps in 17 bits and |          | subtraction and compare use 18       | test of the position     |
-|      | the clamp moves Z to 48 in place of 62.  |          | signed bits in the RTL and the       | update                   |
-|      |                                          |          | model.                               |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R3   | A search that ends on a non-negative     | high     | The seed comes only from a search    | ``+test=newton``, model  |
-|      | determinant leaves its end point as the  |          | that converged at a saddle, else the | test of the seed rule    |
-|      | next seed, so every later frame fails at |          | window centre, and is clamped to the |                          |
-|      | once from that point. A rewritten window |          | window at every start.               |                          |
-|      | does not move the seed.                  |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R4   | Vertical Metal5 straps run parallel to   | high     | Horizontal Metal5 straps over the    | sign-off grid, macros    |
-|      | the macros' Metal4 stripes and never     |          | macros, vertical TopMetal1 straps as | and ir                   |
-|      | cross them, and horizontal TopMetal1     |          | the block's pins, via stacks to the  |                          |
-|      | pins run parallel to the chip's          |          | Metal1 rails.                        |                          |
-|      | TopMetal2.                               |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R5   | The lanes' 980 um centre region runs     | high     | Gain memories side by side at the    | first placement record   |
-|      | near 75% density while the grid column's |          | north edge, control-point list at    | in runs/, floorplan      |
-|      | rows are 9% used, and the east column is |          | the south edge, lanes in the centre  | check script             |
-|      | 784 um wide for 784.48 um macros.        |          | near 65%.                            |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R6   | A read-back of gain memory 0 held by     | medium   | An evaluation starts only when no    | ``+test=backpressure``   |
-|      | ``east_tready`` resumes while an         |          | configuration packet or read-back is |                          |
-|      | evaluation reads the same memory, and a  |          | open, and a configuration applies to |                          |
-|      | gain write taken while a frame waits     |          | evaluations that start after its     |                          |
-|      | splits that evaluation between old and   |          | last beat.                           |                          |
-|      | new gains.                               |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R7   | After a reset of the block alone at beat | medium   | Fixed header code, range check of    | ``+test=reset``,         |
-|      | 100 of a gain write, beat 101 is decoded |          | start and count, discard up to       | ``+test=bad_packets``    |
-|      | as a header and can write the            |          | ``west_tlast`` with a sticky flag,   |                          |
-|      | control-point list, which survives every |          | and the header code on east packets. |                          |
-|      | reset.                                   |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R8   | Weights rounded one by one sum to 65535  | medium   | The fourth weight of each set is     | ``+test=maps``, model    |
-|      | at 298 fractions, so a flat map at 2^30  |          | formed from the other three after    | tests of the weights and |
-|      | gives d/dZ = -16384 at Z = k + 4/1024.   |          | rounding.                            | the flat map, lane unit  |
-|      |                                          |          |                                      | test                     |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R9   | A registered ``east_tready`` learns of a | medium   | ``east_tready`` drives the load      | ``+test=backpressure``,  |
-|      | refused beat one cycle late, after the   |          | enables of the east registers        | sign-off slack           |
-|      | beat has been replaced, or halves the    |          | directly, within the east budget.    |                          |
-|      | output rate.                             |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R10  | Without a full-adder cell a 32 x 18      | medium   | Radix-4 Booth multipliers, ``LANES`` | first synthesis record   |
-|      | multiplier costs about 1,700 cells, and  |          | set at the first synthesis, outline  | in runs/                 |
-|      | the block 100,000 to 135,000 cells       |          | sized from the synthesized area.     |                          |
-|      | before buffers.                          |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| R11  | The control-point list at the centre of  | medium   | ``clk`` moves east of the macro,     | floorplan check script   |
-|      | the south edge covers the place planned  |          | below the lanes' centroid.           |                          |
-|      | for ``clk`` and the clock root.          |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| N1   | The full 3.0 ns insertion delay counted  | none     | Not accepted. Budgets count from the | sign-off sdc and clocks  |
-|      | into the 3.1 ns east output budget gives |          | mean clock arrival, so the insertion |                          |
-|      | a 0.7 ns miss.                           |          | cancels, and an early tap would      |                          |
-|      |                                          |          | break the 300 ps rule for port       |                          |
-|      |                                          |          | registers.                           |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| \(a) | A gain write that arrives while one      | high     | The header is held until every frame | ``+test=config``         |
-|      | frame is evaluated and a second waits is |          | committed before it has been         |                          |
-|      | released when the first ends and then    |          | evaluated, and a held header is not  |                          |
-|      | applies to the second, committed before  |          | an open packet.                      |                          |
-|      | it. Counted as open while held, it would |          |                                      |                          |
-|      | stop the second frame for ever.          |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| \(b) | With only sticky status in the result    | high     | Each result header carries           | ``+test=newton``         |
-|      | header, one failed search marks every    |          | non-sticky CONVERGED frame flags,    |                          |
-|      | later frame as failed until STATUS is    |          | and the sticky flags stay for        |                          |
-|      | cleared, and the receiver cannot tell    |          | diagnosis.                           |                          |
-|      | whether this frame converged.            |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| \(c) | A reset in the middle of a result packet | high     | The first east packet after every    | ``+test=reset``          |
-|      | leaves the receiver holding its first    |          | reset is a one-beat reset notice     |                          |
-|      | beats, which it can join to the next     |          | with ``east_tlast``, and a receiver  |                          |
-|      | packet and apply.                        |          | applies requests only after          |                          |
-|      |                                          |          | ``east_tlast`` on a packet of the    |                          |
-|      |                                          |          | correct length.                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
-| \(d) | After a reset of the block alone         | high     | West beats are discarded through the | ``+test=reset``          |
-|      | mid-packet, a data beat that carries the |          | first ``west_tlast`` after reset,    |                          |
-|      | header code (a gain of 0xA5C3) passes    |          | and the source sends a one-beat NOP  |                          |
-|      | the header check and starts a false      |          | flush first.                         |                          |
-|      | write.                                   |          |                                      |                          |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------+
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| ID     | Failing case                               | Severity   | Fix or reason for none                 | Covered by                     |
++========+============================================+============+========================================+================================+
+| R1     | A coarse gate that is closed or unknown at | high       | Every coarse gate's enable is set by   | ``four-state`` check,          |
+|        | power-up hides the synchronous reset from  |            | the reset, and the 8-cycle minimum     | ``+test=reset`` from a random  |
+|        | its unit, and ``east_tvalid`` keeps its    |            | reset counts the gate's latency.       | start state                    |
+|        | power-up value through the reset.          |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R2     | At the window Z 48 to 62 with x = 60.0 and | high       | d is saturated to 17 bits, and the     | ``+test=newton``, model test   |
+|        | d = -5.0, x - d wraps in 17 bits and the   |            | subtraction and compare use 18 signed  | of the position update         |
+|        | clamp moves Z to 48 in place of 62.        |            | bits in the RTL and the model.         |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R3     | A search that ends on a non-negative       | high       | The seed comes only from a search that | ``+test=newton``, model test   |
+|        | determinant leaves its end point as the    |            | converged at a saddle, else the window | of the seed rule               |
+|        | next seed, so every later frame fails at   |            | centre, and is clamped to the window   |                                |
+|        | once from that point. A rewritten window   |            | at every start.                        |                                |
+|        | does not move the seed.                    |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R4     | Vertical Metal5 straps run parallel to the | high       | Horizontal Metal5 straps over the      | sign-off grid and macros       |
+|        | macros' Metal4 stripes and never cross     |            | macros, vertical TopMetal1 straps as   | checks (pass, layout run I),   |
+|        | them, and horizontal TopMetal1 pins run    |            | the block's pins, via stacks to the    | ir check (pass, layout run I)  |
+|        | parallel to the chip's TopMetal2.          |            | Metal1 rails.                          |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R5     | The lanes' 980 um centre region runs near  | high       | Gain memories side by side at the      | runs 2 to 4 (first placement), |
+|        | 75% density while the grid column's rows   |            | north edge, control-point list at the  | ``floorplan-check``            |
+|        | are 9% used, and the east column is 784 um |            | south edge, lanes in the centre near   |                                |
+|        | wide for 784.48 um macros.                 |            | 65%.                                   |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R6     | A read-back of gain memory 0 held by       | medium     | An evaluation starts only when no      | ``+test=backpressure``         |
+|        | ``east_tready`` resumes while an           |            | configuration packet or read-back is   |                                |
+|        | evaluation reads the same memory, and a    |            | open, and a configuration applies to   |                                |
+|        | gain write taken while a frame waits       |            | evaluations that start after its last  |                                |
+|        | splits that evaluation between old and new |            | beat.                                  |                                |
+|        | gains.                                     |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R7     | After a reset of the block alone at beat   | medium     | Fixed header code, range check of      | ``+test=reset``,               |
+|        | 100 of a gain write, beat 101 is decoded   |            | start and count, discard up to         | ``+test=bad_packets``          |
+|        | as a header and can write the control-     |            | ``west_tlast`` with a sticky flag, and |                                |
+|        | point list, which survives every reset.    |            | the header code on east packets.       |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R8     | Weights rounded one by one sum to 65535 at | medium     | The fourth weight of each set is       | ``+test=maps``, model tests of |
+|        | 298 fractions, so a flat map at 2^30 gives |            | formed from the other three after      | the weights and the flat map,  |
+|        | d/dZ = -16384 at Z = k + 4/1024.           |            | rounding.                              | lane unit test                 |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R9     | A registered ``east_tready`` learns of a   | medium     | ``east_tready`` drives the load        | ``+test=backpressure``, sign-  |
+|        | refused beat one cycle late, after the     |            | enables of the east registers          | off slack (pass, layout run I) |
+|        | beat has been replaced, or halves the      |            | directly, within the east budget.      |                                |
+|        | output rate.                               |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R10    | Without a full-adder cell a 32 x 18        | medium     | Radix-4 Booth multipliers, ``LANES``   | run 1 (first synthesis)        |
+|        | multiplier costs about 1,700 cells, and    |            | set at the first synthesis, outline    |                                |
+|        | the block 100,000 to 135,000 cells before  |            | sized from the synthesized area.       |                                |
+|        | buffers.                                   |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| R11    | The control-point list at the centre of    | medium     | ``clk`` moves east of the macro, below | ``floorplan-check``            |
+|        | the south edge covers the place planned    |            | the lanes' centroid.                   |                                |
+|        | for ``clk`` and the clock root.            |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| L1     | DRC of layout run G found 774 NW.b1 and    | high       | Neighbouring grid pairs stand one row  | DRC of layout run I (0         |
+|        | 3,873 M2.b markers on the three seams      |            | (3.78 um) apart. The stack grows by 11 | markers), ``floorplan-check``  |
+|        | where the backs of two grid pairs abut.    |            | um and still fits the same outline.    | pair gap rule                  |
+|        | The macros' N-wells stand 1.66 um apart    |            |                                        |                                |
+|        | where 1.8 um is required, and their Metal2 |            |                                        |                                |
+|        | shapes 0.05 um apart. The router and the   |            |                                        |                                |
+|        | routing check see only the LEF views,      |            |                                        |                                |
+|        | which hide both.                           |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| L2     | In layout run A the global route           | high       | A hard blockage covers the rows above  | layout runs B and C (overflow  |
+|        | overflowed by 10,305 tracks, 143% of       |            | the stack, and the scan chains run     | 1,927 and 20 tracks), layout   |
+|        | capacity beside gain memory 0, and setup   |            | east and west in 16 bands from south   | run I (8 tracks, no router     |
+|        | missed by 11.9 ns before repair            |            | to north.                              | DRC)                           |
+|        | (estimate). Lane logic filled the rows     |            |                                        |                                |
+|        | above the grid stack, which reach the core |            |                                        |                                |
+|        | only through that gap, and the westmost    |            |                                        |                                |
+|        | scan chain ran 20 times up and down the    |            |                                        |                                |
+|        | grid column.                               |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| N1     | The full 3.0 ns insertion delay counted    | none       | Not accepted. Budgets count from the   | sign-off sdc and clocks checks |
+|        | into the 3.1 ns east output budget gives a |            | mean clock arrival, so the insertion   | (clocks pass with 0.126 ns of  |
+|        | 0.7 ns miss.                               |            | cancels, and an early tap would break  | port skew, layout run I)       |
+|        |                                            |            | the 300 ps rule for port registers.    |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| \(a)   | A gain write that arrives while one frame  | high       | The header is held until every frame   | ``+test=config``               |
+|        | is evaluated and a second waits is         |            | committed before it has been           |                                |
+|        | released when the first ends and then      |            | evaluated, and a held header is not an |                                |
+|        | applies to the second, committed before    |            | open packet.                           |                                |
+|        | it. Counted as open while held, it would   |            |                                        |                                |
+|        | stop the second frame for ever.            |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| \(b)   | With only sticky status in the result      | high       | Each result header carries non-sticky  | ``+test=newton``               |
+|        | header, one failed search marks every      |            | CONVERGED frame flags, and the sticky  |                                |
+|        | later frame as failed until STATUS is      |            | flags stay for diagnosis.              |                                |
+|        | cleared, and the receiver cannot tell      |            |                                        |                                |
+|        | whether this frame converged.              |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| \(c)   | A reset in the middle of a result packet   | high       | The first east packet after every      | ``+test=reset``                |
+|        | leaves the receiver holding its first      |            | reset is a one-beat reset notice with  |                                |
+|        | beats, which it can join to the next       |            | ``east_tlast``, and a receiver applies |                                |
+|        | packet and apply.                          |            | requests only after ``east_tlast`` on  |                                |
+|        |                                            |            | a packet of the correct length.        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| \(d)   | After a reset of the block alone mid-      | high       | West beats are discarded through the   | ``+test=reset``                |
+|        | packet, a data beat that carries the       |            | first ``west_tlast`` after reset, and  |                                |
+|        | header code (a gain of 0xA5C3) passes the  |            | the source sends a one-beat NOP flush  |                                |
+|        | header check and starts a false write.     |            | first.                                 |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 
 The tests named ``+test=NAME`` are runs of the self-checking testbench. The
 model tests are the directed tests in ``tests/model/model_tb.sv``, and the
-unit tests stand in ``tests/units/``. Sign-off checks are named as the
-sign-off command names them.
+unit tests stand in ``tests/units/``. Names in the form ``four-state`` are the
+project's own checks, run by the make target of that name. Runs 1 to 4 are
+listed in the Morecambe-ICE Runs table, and layout runs A to I are the layout
+runs at ``LANES`` = 2. Sign-off checks are named as the sign-off command names
+them.
 
 The plan also said that two lanes exceed the 900-cycle limit. The same
-schedule gives about 876 cycles, with too little margin to plan on, and the
-specification now says so.
+schedule gives about 876 cycles, with too little margin to plan on. The
+sizing rule then chose two lanes (run 1), and with the lane latency and gain
+pipeline as built the worst case is 889 cycles (Block Specification,
+section 5).

@@ -15,36 +15,47 @@ side and the coil-command block across the die to its east. It runs on one
 160 MHz clock with a synchronous reset and contains eleven SRAM macros. Its
 function, floorplan and budgets are defined in the Morecambe-ICE Block
 Specification, and its ports, packets and ordering rules in the Morecambe-ICE
-Interface Datasheet. The outline, pin positions and figures below are planned
-values until the first placement and the sign-off runs confirm them.
+Interface Datasheet. The outline and pin positions below are those of the
+routed layout (layout run I).
 
 2. Views
 ========
 
-Every view is built from the repository by ``make views``. The views handed
-over are listed in the following table.
+Every view is built from the routed layout by ``make views`` into
+``build/views/``, and each file is named after the top module
+``morecambe_ice``. The views handed over are listed in the following table.
 
-=============== ===============================================================
-View            Content
-=============== ===============================================================
-GDS             full layout with the SRAM macros merged in
-abstract LEF    outline, signal pins, supply pins on TopMetal1 and
-                obstructions on Metal1 to TopMetal1
-Liberty         timing and power view at the slow, fast and typical corners,
-                each written for one corner
-netlist         final Verilog netlist with the scan chains stitched
-SPEF            parasitics extracted from the final layout, per corner
-SDC             block constraints for the modes ``func`` and ``shift``
-power reports   idle and full-load power from the sustained workload run
-=============== ===============================================================
+================================ ===============================================
+View                             Content
+================================ ===============================================
+GDS (``.gds``)                   full layout with the SRAM macros merged in
+abstract LEF (``.lef``)          outline, signal pins, the vertical TopMetal1
+                                 supply straps as pins, and obstructions over
+                                 the whole block on every routing layer in use
+Liberty (``_slow.lib``,          timing model of the block at the slow, typical
+``_typ.lib``, ``_fast.lib``)     and fast corners, one file a corner, in
+                                 ``func``
+netlist (``.v``)                 routed Verilog netlist with the scan chains
+                                 stitched, fill cells left out
+SPEF (``.spef``)                 parasitics of the routed layout
+SDC (``.sdc``)                   block constraints for ``func`` and ``shift``
+================================ ===============================================
+
+The extraction rules hold one process corner, so the one SPEF serves every
+corner. The SDC selects its mode from the Tcl or environment variable
+``MODE`` (``func`` or ``shift``). The Liberty views are written without the
+input drivers of the SDC, which the chip's own constraints give. The idle and
+full-load power reports come from the ``idle-power`` check on the layout
+netlist and are not part of ``build/views/``.
 
 3. Outline, Pins and Layers
 ===========================
 
-The planned core is 2,770 x 1,850 um. Signals use Metal1 to Metal5 inside
-the block, the power grid uses Metal5 and TopMetal1, and TopMetal2 is left to
-the chip, which may route over the block on TopMetal2 only. The pin sides and
-layers are given in the following table.
+The die is 2,615.04 x 1,761.48 um and the core 2,574.72 x 1,716.12 um.
+Signals route on Metal2 to Metal5 inside the block, the power grid uses Metal5
+and TopMetal1, and TopMetal2 is left to the chip, which may route over the
+block on TopMetal2 only. The pin sides and layers are given in the following
+table.
 
 ========================= ====== ========= ====================================
 Pins                      Edge   Layer     Position
@@ -52,9 +63,9 @@ Pins                      Edge   Layer     Position
 ``west_*``                west   Metal3    two groups, at the two middle grid
                                            channels
 ``east_*``                east   Metal3    centred at mid-height
-``clk``                   south  Metal4    below the lanes, east of the
+``clk``                   south  Metal2    below the lanes, east of the
                                            control-point list
-``rst_n``, ``scan_*``     south  Metal4    beside ``clk``
+``rst_n``, ``scan_*``     south  Metal2    east of ``clk``
 VDD, VSS                  core   TopMetal1 vertical straps over the full
                                            height
 ========================= ====== ========= ====================================
@@ -66,10 +77,11 @@ budget allows for.
 4. Power
 ========
 
-The supply pins are the block's vertical TopMetal1 straps. The chip joins them
-from horizontal TopMetal2 straps with TopVia2 at each crossing and leaves
-them otherwise untouched. The block has one supply pair (VDD and VSS), and
-the macros' VDDARRAY! is joined to VDD inside the block.
+The supply pins are the block's vertical TopMetal1 straps, one VDD and one
+VSS strap 2.2 um wide every 75.6 um over the full core height. The chip joins
+them from horizontal TopMetal2 straps with TopVia2 at each crossing and
+leaves them otherwise untouched. The block has one supply pair (VDD and
+VSS), and the macros' VDDARRAY! is joined to VDD inside the block.
 
 The block's static IR drop is signed off at 3% of the supply on each rail,
 measured from its TopMetal1 pins. In the chip this drop adds to the chip's
@@ -82,8 +94,9 @@ TopMetal1 strap of the block so that the sum stays within the chip's limit.
 
 ``clk`` is the block's only clock, 160 MHz in ``func`` and 25 MHz in
 ``shift``. The block's tree has an insertion delay of at most 3.0 ns at the
-slow corner, and the Liberty view gives the latency that the chip's tree
-must allow for. The block has no clock divider, multiplexer or crossing.
+slow corner (2.67 ns measured on layout run I), and the Liberty view gives
+the latency that the chip's tree must allow for. The block has no clock
+divider, multiplexer or crossing.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It must be asserted for at
 least 8 consecutive rising edges, and its assertion and release must meet the

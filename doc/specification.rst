@@ -29,13 +29,14 @@ Item                 Value
 Process              IHP SG13G2, slow corner 1.08 V and 125 C
 Clock                160 MHz, scan shift at 25 MHz
 Flux grid            32 radial x 64 vertical points, 32-bit, two copies
-Interpolation        separable Catmull-Rom bicubic in ``LANES`` lanes, planned 4,
-                     accepted 1 to 4
+Interpolation        separable Catmull-Rom bicubic in ``LANES`` = 2 lanes (the
+                     RTL accepts 1 to 4)
 X-point search       upper and lower Newton search, at most 8 iterations each
 Shape errors         60 control-point flux errors and 4 position errors, 24-bit
 Coil requests        24, each 24-bit
 Memories             ten 256x64 and one 64x64 single-port SRAM
-Size                 about 105,000 cells (estimate)
+Size                 106,149 cells at the first synthesis (run 1), 130,984
+                     placed cells without fill (layout run H)
 ==================== ==========================================================
 
 2. Interfaces
@@ -160,10 +161,10 @@ and forms both passes of section 4.4 with six 32 x 18 radix-4 Booth
 multipliers. A multiplier takes two pipeline stages, and the 56-bit sum with
 its rounding and saturation a third. Pass 1 needs 48 products (8 cycles) and
 pass 2 needs 24 (4 cycles), so a lane accepts a new point every 12 cycles. The
-results appear a fixed latency after the first stencil beat, planned at about
-15 cycles. Stencils are at least three cycles apart and all lanes have the same
-latency, so lane results never collide. Four lanes together take one point
-in three cycles, the delivery rate.
+results appear 18 cycles after the first stencil beat (lane unit test).
+Stencils are at least three cycles apart and all lanes have the same latency,
+so lane results never collide. The two lanes built take one point every six
+cycles, half the delivery rate.
 
 3.5 X-point tracker
 -------------------
@@ -171,10 +172,11 @@ in three cycles, the delivery rate.
 The tracker runs the upper and lower searches side by side (section 4.7). An
 iteration sends the committed estimate as a Newton point, forms the
 determinant, numerators, reciprocal and step from the lane results (section
-4.5), and commits the clamped update (section 4.6). The update register closes
-its loop in one cycle through an 18-bit parallel-prefix subtractor, the window
-compare and the select (section 8.2). The seeds are held in the tracker and
-cleared by reset.
+4.5), and commits the clamped update (section 4.6). The reciprocal is a
+restoring division in four pipeline stages of three quotient bits each. The
+update register closes its loop in one cycle through an 18-bit
+parallel-prefix subtractor, the window compare and the select (section 8.2).
+The seeds are held in the tracker and cleared by reset.
 
 3.6 Error and gain unit
 -----------------------
@@ -302,7 +304,7 @@ Derivatives are per grid unit.
 ------------------------------
 
 At the committed estimate x = (xR, xZ) the tracker takes the six lane
-results and forms, exactly in 65-bit two's complement:
+results and forms, exactly:
 
 - det = psiRR psiZZ - psiRZ^2
 - nR = psiZZ psiR - psiRZ psiZ
@@ -310,13 +312,18 @@ results and forms, exactly in 65-bit two's complement:
 
 The search ends at x when det >= 0 or when \|det\| < 2^F, with F the
 determinant floor exponent of TOLERANCE. Otherwise, with p the position of
-the leading one of \|det\| (0 to 64), the 12-bit mantissa is
+the leading one of \|det\|, the 12-bit mantissa is
 m = \|det\| >> (p - 11) for p >= 11 and m = \|det\| << (11 - p) otherwise, so
 that 2048 <= m <= 4095. The reciprocal is q = floor((2^24 - 1) / m), a
 13-bit value from 4097 to 8191. Each numerator is scaled to the
 determinant, a = sat18(n >>> (p - 9)) for p >= 9 (arithmetic shift) and
 a = sat18(n << (9 - p)) otherwise. The step component, in 6.10 grid units,
 is d = sat17(-rnd(a q, 12)), which approximates n / det x 1024.
+
+Each lane result is a 32-bit value, so each product is at most 2^62 in
+magnitude, and det and both numerators fit 64-bit two's complement. The
+search goes on only for a negative det, whose magnitude is then below 2^63,
+so p is at most 62.
 
 4.6 Position update
 -------------------
@@ -368,37 +375,48 @@ to h = rnd(P, 8), and adds h into the accumulator, A = sat40(A + h). The
 request is sat24(rnd(A, 7)). REQUEST_SATURATED is set when any add or any
 request saturates.
 
+Note that the accumulator cannot saturate. An error is at most 2^23 and a
+Q1.15 gain at most 2^15 in magnitude, so \|h\| is at most 2^30, and 64 terms
+sum to at most 2^36, well inside 40 bits. The saturating add is kept as
+specified and the model matches it, but it never acts. The request can still
+saturate, since rnd(A, 7) reaches 2^29.
+
 5. Evaluation Schedule
 ======================
 
-An evaluation runs in five phases. The planned cycle counts for eight
-iterations in both searches, the worst case, are given in the following table.
-They assume ``east_tready`` high and no configuration packet between frames,
-and they are planned figures until the workload run measures
-``eval_latency_cycles``.
+An evaluation runs in five phases. The cycle counts for eight iterations in
+both searches, the worst case, are given in the following table for the
+``LANES`` = 2 that was built. They assume ``east_tready`` high and no
+configuration packet between frames. The Newton and gain phases are counted
+from the built pipeline, and the flux and control-point phases keep the
+plan's 20 cycles of delivery and lane latency, so the total is an estimate.
 
-====================================== ======= ======= =======
-Phase                                  4 lanes 3 lanes 2 lanes
-====================================== ======= ======= =======
-Newton search, 8 x 33 cycles           264     264     264
-flux at both final estimates           20      20      20
-60 control points and lane latency     200     260     380
-gain passes, 192 cycles and pipeline   197     197     197
-result packet, 15 beats                15      15      15
-total                                  696     756     876
-====================================== ======= ======= =======
+============================================ =======
+Phase                                        Cycles
+============================================ =======
+Newton search, 8 x 34 + 3 cycles             275
+flux at both final estimates                 20
+60 control points and lane latency           380
+gain passes, 192 cycles and pipeline         199
+result packet, 15 beats                      15
+total                                        889
+============================================ =======
 
 Control points are issued every 12 / ``LANES`` cycles. The limit is 900
 cycles from the acceptance of a frame's last beat to the acceptance of the
 last beat of its result packet, so the skid buffers, the commit and the east
-registers add a few cycles to these totals. Two lanes leave about 20 cycles
-for those and for any growth of the lane latency, too little to plan on. One
-lane is accepted by the RTL but needs about 1,260 cycles. With four lanes an
-evaluation frees its copy 681 cycles after it starts, well before the frame
-after next needs it, so back-to-back frames are never stalled.
+registers must fit in the 11 cycles left. The workload run
+(``+test=workload``) measured ``eval_latency_cycles`` at 719 and
+``west_stall_cycles`` at 0, because its searches converge in fewer than eight
+iterations. The same schedule gives about 769 cycles for three lanes and 709
+for four, but ``LANES`` follows the sizing rule of section 12. One lane is
+accepted by the RTL but needs about 1,250 cycles. An evaluation frees its
+copy when its result packet is ready, at most 874 cycles after it starts,
+which is before the next frame's 1,024 beats are complete, so back-to-back
+frames are never stalled.
 
-The iteration of one search, from one committed estimate to the next, takes
-at most 40 cycles. The planned budget is given in the following table.
+The iteration of one search, from one committed estimate to the next, must
+take at most 40 cycles. The budget as built is given in the following table.
 
 =============================================== ======
 Step                                            Cycles
@@ -406,18 +424,18 @@ Step                                            Cycles
 stencil address from the committed estimate     1
 three bank reads and their capture              3
 copy select and delivery to the lane            2
-lane, both passes                               15
+lane, both passes                               18
 determinant and numerators                      3
-reciprocal                                      6
+reciprocal                                      4
 step, clamp and commit                          3
-total                                           33
+total                                           34
 =============================================== ======
 
 The lower search's first stencil follows the upper one's by three cycles,
-because both need the banks, so its first iteration takes 36 cycles. The
-searches then keep that offset and do not wait again. The bound therefore
-holds for a lane latency of up to 19 cycles. These figures are planned until
-the Newton iteration script measures them.
+because both need the banks, so its first iteration takes 37 cycles. The
+searches then keep that offset and do not wait again. The Newton iteration
+check (``newton-bound``) measured 34 cycles for the upper search and 37 for
+the lower one at most, over ten searches of eight iterations.
 
 6. Clocking, Reset and Test
 ===========================
@@ -428,15 +446,19 @@ the Newton iteration script measures them.
 ``clk`` is the only clock. It enters on the south edge below the lanes, and
 registers and macros use its rising edge. The insertion delay from the ``clk``
 pin to every sink, macro clock pins and clock gates included, is at most 3.0
-ns at the slow corner. The macro clock pins are tapped ahead of the logic to
+ns at the slow corner. The clock-insertion check measured 2.67 ns over 14,667
+sinks on layout run I. The macro clock pins are tapped ahead of the logic to
 give the read path its skew (section 7).
 
 Clock gating has two levels. Coarse gates (``sg13g2_slgcp_1`` in a wrapper)
-sit together near the root, one for each lane, the tracker, the error and gain
-unit, the output unit, each grid copy's write path and each memory group, and
-each drives the subtree of its unit. Synthesis adds fine gates of the same cell
-on register groups with an enable. All gates have their test enable on
-``scan_en``, so all gated clocks run in shift.
+are placed together in two rows just above the ``clk`` pin, one for each lane,
+the tracker, the error and gain unit, the output unit, each grid copy's write
+path and each memory group, and each drives the subtree of its unit. The
+gates are fixed once they are legalized, because the tree builder otherwise
+moves each gate to its subtree and the idle trunk then reaches across the die
+(layout run F). Synthesis adds fine gates of the same cell on register
+groups with an enable. All gates have their test enable on ``scan_en``, so
+all gated clocks run in shift.
 
 The reset is synchronous, so a unit behind a closed gate would never see it.
 The reset therefore sets the enables of all coarse gates, and the fine gates
@@ -446,7 +468,9 @@ In idle only the trunk up to the coarse gates, the west skid buffer, the
 packet unit and the top-level control are clocked. Idle standard-cell power
 is at most 15% of that under the sustained workload. Both figures are the
 block's power less that of the macros, over the idle stretch and over the
-back-to-back frames of the workload run.
+back-to-back frames of the workload run. On layout run I the idle-power
+check measured 8.32 mW idle against 60.02 mW busy at the typical corner
+(13.9%), of which the clock network took most of the idle figure.
 
 6.2 Reset
 ---------
@@ -481,13 +505,18 @@ reset check holds the design to this rule.
 --------
 
 Every flop is a scan flop of the ``sg13g2_sdfrbp_1`` family on one of 16
-chains, from ``scan_in[n]`` to ``scan_out[n]``. The layout flow inserts the
-chains and stitches them by location inside each region, at near equal
-lengths. ``scan_en`` reaches the flops through a dedicated buffer tree. With one
-clock and one edge no lockup latch is needed. Shift runs at 25 MHz, and hold
-in shift is repaired at the fast corner as in functional mode. The memory
-wrappers hold A_MEN low while ``scan_en`` is high, so no memory is written in
-shift.
+chains, from ``scan_in[n]`` to ``scan_out[n]``. The layout flow stitches the
+chains after placement. The core is cut from south to north into 16 bands of
+equal flop count, one a chain, and each chain runs east and west along an
+even number of 40 um stripes of its band, so that both ends lie on the east
+side near the scan pins. Chains that ran north and south crossed the grid
+column, where only Metal5 is free over the macros (layout run A). The
+scan-shift check on layout run I shifted 12,973 flops through chains of 810
+or 811 flops. ``scan_en`` reaches the flops through a dedicated buffer tree.
+With one clock and one edge no lockup latch is needed. Shift runs at 25 MHz,
+and hold in shift is repaired at the fast corner as in functional mode. The
+memory wrappers hold A_MEN low while ``scan_en`` is high, so no memory is
+written in shift.
 
 7. Memories
 ===========
@@ -511,8 +540,11 @@ view, and 5.5 ns with the 5% derate, which leaves about 0.56 ns of the period.
 Read data therefore enters a capture flop in the wrapper with no logic in
 between, placed within a few tens of micrometres of the macro's pins. The
 macro inputs have over 4 ns of slack (estimate), so the macro clock pins may
-be tapped up to 1 ns ahead of the capture flops. This read path is the
-tightest single path of the block and decides the macro placement.
+be tapped up to 1 ns ahead of the capture flops. The flow asks for a lead of
+0.8 ns, and the built tree leads the mean register arrival by 0.58 to 0.77 ns
+at the eleven macro clock pins at the slow corner (layout run I). This read
+path is the tightest single path of the block and decides the macro
+placement.
 
 8. Timing Budget
 ================
@@ -562,8 +594,34 @@ east output and skid registers.
 8.4 Exceptions
 --------------
 
-No multicycle or false path is planned. The modes ``func`` and ``shift`` are
+No multicycle or false path is used. The modes ``func`` and ``shift`` are
 timed separately, each with a fixed value of ``scan_en``.
+
+8.5 Layout margins
+------------------
+
+The layout flow repairs to the tighter settings in the following table,
+because its own extraction and its electrical limits are looser than those
+of sign-off.
+
+============================ ========= =========================================
+Setting                      Value     Reason
+============================ ========= =========================================
+setup margin                 0.15 ns   sign-off's slow corner with maximum RC
+                                       read setup about 0.19 ns worse than the
+                                       flow's extraction (layout run D)
+hold margin                  0.05 ns   on every register path
+SRAM hold uncertainty        0.15 ns   the 0.05 ns of section 8.1 and 0.1 ns
+                                       more at the macro clock pins, in the
+                                       flow only, since the macro inputs have
+                                       setup slack to spare
+maximum slew                 0.6 ns    the library allows 2.5 ns, which left
+                                       weak gates driving the lane multipliers
+                                       with 0.75 ns edges (layout run H)
+============================ ========= =========================================
+
+With these margins, sign-off on layout run I gave +0.292 ns of setup slack in
+``func`` at the slow corner and +0.077 ns of hold slack at the fast corner.
 
 9. Floorplan
 ============
@@ -572,9 +630,10 @@ timed separately, each with a fixed value of ``scan_en``.
 -------------
 
 The core is a rectangle of 1.5 : 1, wider than tall, sized for 62%
-utilization with cells and macros counted together. It is derived in the
-following table from the macro sizes in the PDK's LEF views and the planned
-cell area.
+utilization with cells and macros counted together. Flops are counted at the
+size of the scan flops that replace them. The core is derived in the
+following table from the macro sizes in the PDK's LEF views and the first
+synthesis with ``LANES`` = 2 (run 1).
 
 =================================== ===========================================
 Quantity                            Value
@@ -582,20 +641,21 @@ Quantity                            Value
 256x64 macro                        784.48 x 118.78 um, 0.0932 mm2
 64x64 macro                         784.48 x 64.36 um, 0.0505 mm2
 eleven macros                       0.982 mm2
-standard cells, planned             2.2 mm2 (estimate, 2.1 to 2.5)
-core area at 62%                    (2.2 + 0.98) / 0.62 = 5.13 mm2
-core outline at 1.5 : 1             2,770 x 1,850 um
+standard cells with scan flops      1.758 mm2
+core area at 62%                    (1.758 + 0.982) / 0.62 = 4.419 mm2
+core outline at 1.5 : 1             2,574.72 x 1,716.12 um
+die, margins 20.16 um east and      2,615.04 x 1,761.48 um
+west, 22.68 um north and south
 =================================== ===========================================
 
-The first synthesis replaces the planned cell area, and the core is then
-resized by the same rule.
+Repair and clock buffers raise the cell area after placement. Layout run I
+ends with 1.977 mm2 of cells, or about 67% utilization.
 
 9.2 Regions
 -----------
 
 The regions follow the data flow from west to east, as the following table
-shows. Sizes are first estimates, to be adjusted from the first placement's
-density and congestion maps.
+shows.
 
 ==================== ============================= ===========================================
 Region               Place                         Contents
@@ -604,20 +664,17 @@ grid column          west edge, 795 um wide,       eight grid banks in four faci
                      full height                   their channels, west skid buffer and packet
                                                    unit in the two middle channels
 gain band            north edge, east of the       gain memories 0 and 1 side by side, with the
-                     grid column, about 320 um     eight multiply-accumulate units and the error
-                     tall                          registers below them
+                     grid column                   eight multiply-accumulate units and the error
+                                                   registers below them
 control-point list   south edge, beside the grid   the 64x64 macro with the stencil scheduler
                      column                        above it
-lanes                centre, about 2.2 mm2         the lanes side by side along the stencil bus,
+lanes                centre                        the lanes side by side along the stencil bus,
                                                    which leaves the grid channels eastward
-east strip           east edge, about 375 um       tracker, output unit and east skid buffer
-                     wide, full height
+east strip           east edge, full height        tracker, output unit and east skid buffer
 ==================== ============================= ===========================================
 
-With about 1.4 mm2 of the cells in the lanes, the lane region runs near 65%
-density, below the level at which congestion between the banks and the lanes
-is expected. The coarse clock gates and the reset register sit near the
-``clk`` pin.
+The coarse clock gates and the reset register sit near the ``clk`` pin
+(section 6.1).
 
 9.3 Macros, channels and keep-outs
 ----------------------------------
@@ -636,28 +693,47 @@ gain memory 0 and 1  R0          north edge, side by side, pins down
 control-point list   MX          south edge, east of the grid column, pins up
 ==================== =========== ==============================================
 
-Bank pair k (k = 0 to 3 from south to north) is 387.56 um tall, and the backs
-of neighbouring pairs abut. The stack is 1,550 um tall and centred in the
-column, which leaves about 150 um of rows above and below it. The channel and
-keep-out sizes, starting values for the first placement, are given in the
-following table.
+Bank pair k (k = 0 to 3 from south to north) is 387.56 um tall. Neighbouring
+pairs stand one row (3.78 um) apart. With their backs abutted, the N-wells of
+the two macros came 1.66 um apart, under the 1.8 um that rule NW.b1 asks
+between wells on different nets, and DRC found 774 NW.b1 and 3,873 M2.b
+markers on the three seams (layout run G). The router sees only the LEF views,
+which hide both shapes. The stack is therefore 1,561.58 um tall. It is
+centred in the column, which leaves about 77 um of rows above and below it.
+
+The rows above the stack are blocked for cells. They reach the rest of the
+core only through the gap beside gain memory 0, and lane logic placed there
+made that gap the most congested area of the die (layout run A). The rows
+below the stack stay open, because the control-point list leaves a wider way
+out there. The channel and keep-out sizes are given in the following table.
 
 ============================== ========= ======================================
 Item                           Size      Use
 ============================== ========= ======================================
 grid pair channel              150 um    read capture flops of both banks,
                                          copy select and write path
-macro halo                     10 um     no cells, around each macro
-grid channel blockage          50%       partial placement blockage, so that
-                                         lane logic does not fill the channels
+grid pair gap                  3.78 um   one row between neighbouring pairs
+macro gap                      40 um     between the grid column and the
+                                         macros east of it, and between the
+                                         gain memories
+macro halo                     5 um      no cells, around each macro
+channel blockage               25%       partial placement blockage over the
+                                         grid channels and the macro gaps
+rows above the grid stack      100%      hard placement blockage
 ============================== ========= ======================================
+
+The partial blockages guide global placement only and are removed once
+placement is done, because sign-off's placement check reads a partial
+blockage as a hard one and fails every cell under it (layout run E). At a
+channel density of 50%, lane logic spread into the channels and four lanes
+missed the clock by 3.07 ns at placement (runs 2 to 4).
 
 9.4 Pins and layers
 -------------------
 
-Signals use Metal1 to Metal5. Metal5 and TopMetal1 carry the power grid, and
-TopMetal2 is left to the chip. The pin placement is given in the following
-table.
+Signals route on Metal2 to Metal5, and Metal1 holds the cell pins and rails.
+Metal5 and TopMetal1 carry the power grid, and TopMetal2 is left to the chip.
+The pin placement is given in the following table.
 
 ============================ ====== ========= =================================
 Pins                         Edge   Layer     Position
@@ -665,9 +741,9 @@ Pins                         Edge   Layer     Position
 ``west_*``                   west   Metal3    mouths of the two middle grid
                                               channels
 ``east_*``                   east   Metal3    centred at mid-height
-``clk``                      south  Metal4    below the lanes' centroid, east
+``clk``                      south  Metal2    below the lanes' centroid, east
                                               of the control-point list
-``rst_n``, ``scan_*``        south  Metal4    beside ``clk``
+``rst_n``, ``scan_*``        south  Metal2    east of ``clk``
 VDD, VSS                     core   TopMetal1 vertical straps over the full
                                               height (section 10)
 ============================ ====== ========= =================================
@@ -675,16 +751,19 @@ VDD, VSS                     core   TopMetal1 vertical straps over the full
 9.5 Floorplan rules
 -------------------
 
-The floorplan check holds the placed design and the flow's settings to the
-following rules:
+The floorplan check (``floorplan-check``) holds the placed design and the
+flow's settings to the following rules:
 
-- the core aspect ratio is 1.5 : 1 within 1%, and the core is sized for 62%
-  utilization within one point,
-- every macro is inside the core in orientation R0 or MX, with its halo,
-- every grid channel carries its partial blockage,
-- every pin is on the edge and layer of section 9.4,
-- no signal wire lies above Metal5,
-- there are 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
+- the core aspect ratio is 1.5 : 1 within 1%, the core lies at least 20 um
+  inside the die, and utilization is between 61% and 72%,
+- every macro is fixed inside the core in orientation R0 or MX, with the
+  grid pairs, channels and pair gaps of section 9.3,
+- no cell lies in a macro halo, and every grid channel carries its partial
+  blockage in the placed DEF,
+- every pin is on the edge of section 9.4 and on Metal2 to Metal5,
+- no signal wire lies above Metal5, and the supply pins are on TopMetal1,
+- there are 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
+  whose lengths differ by at most one flop.
 
 10. Power Grid
 ==============
@@ -707,11 +786,16 @@ TopMetal2    horizontal not used, left to the chip
 
 VDDARRAY! is joined to VDD, and the chip's horizontal TopMetal2 crosses and
 feeds the TopMetal1 pins. Static IR drop is at most 3% of the supply on VDD
-and on VSS, fed from the TopMetal1 pins at the workload's power. The planned
-starting pitch is one VDD and one VSS strap every 100 um, so a Metal1 rail
-segment between two straps serves about 380 um2 of cells. At an assumed
-40 mW per mm2 (estimate) it carries about 13 uA and drops less than 0.1 mV,
-so the drop inside the block is expected far below the limit.
+and on VSS, fed from the TopMetal1 pins at the workload's power. The core
+has one VDD and one VSS strap, 2.2 um wide, every 75.6 um (20 rows), and the
+macros have Metal5 straps 1.8 um wide every 20 um. A Metal1 rail segment
+between two straps of one net then serves about 290 um2 of cells. At an
+assumed 40 mW per mm2 (estimate) it carries about 10 uA and drops less than
+0.1 mV, so the drop inside the block is expected far below the limit. The
+sign-off's ir check on layout run I, fed over the full length of the
+TopMetal1 straps, gave 0.08% on VDD and 0.13% on VSS. That feed stands for
+the chip's TopMetal2 crossings, so the figure is the block's own share of
+the drop.
 
 11. Verification Plan
 =====================
@@ -744,9 +828,9 @@ Run                    Content
 ``+test=random``       random packet mixes, gaps and ready patterns
 ====================== ========================================================
 
-The other tests and checks are listed in the following table. The last five
-are the project's scripts, for targets that the sign-off command does not
-measure.
+The other tests and checks are listed in the following table. The last six
+are the project's scripts, run by the make target named, for targets that the
+sign-off command does not measure.
 
 ================================ ==============================================
 Item                             Content
@@ -755,15 +839,16 @@ model tests                      directed tests of the reference model in
                                  ``tests/model/model_tb.sv``
 unit tests                       unit testbenches in ``tests/units/``
 sign-off                         ``signoff run`` in ``func`` and ``shift``
-floorplan check                  the rules of section 9.5, in CI
-insertion delay                  clock arrival at every sink, slow corner,
+``floorplan-check``              the rules of section 9.5, in CI
+``clock-insertion``              clock arrival at every sink, slow corner,
                                  at most 3.0 ns
-idle power ratio                 at most 15%, from the workload run
-Newton iteration bound           longest interval between two commits of one
+``idle-power``                   idle power ratio at most 15%, from the
+                                 workload run on the layout netlist
+``newton-bound``                 longest interval between two commits of one
                                  search, at most 40 cycles
-scan shift                       a pattern through every chain of the final
+``scan-shift``                   a pattern through every chain of the final
                                  netlist at 25 MHz
-four-state reset check           after 8 cycles of reset from an unknown
+``four-state``                   after 8 cycles of reset from an unknown
                                  state, ``west_tready`` and ``east_tvalid``
                                  are known, and ``east_tlast`` and
                                  ``east_tuser`` whenever ``east_tvalid`` is
@@ -773,17 +858,16 @@ four-state reset check           after 8 cycles of reset from an unknown
 12. Main Sizes and Margins
 ==========================
 
-The main sizes and margins are derived in the following table. The figures
-are planned or estimated until the runs of section 11 measure them.
+The main sizes and margins are derived in the following table for the
+``LANES`` = 2 that was built. Cycle counts come from section 5.
 
 ================================ ================================= ============
 Quantity                         Derivation                        Value
 ================================ ================================= ============
-evaluation, four lanes           900 - 696 cycles                  204 cycles
-evaluation, three lanes          900 - 756 cycles                  144 cycles
-copy turnaround, four lanes      1,024 - 681 cycles                343 cycles
-Newton iteration                 40 - 33 cycles                    7 cycles
-first lower Newton iteration     40 - 36 cycles                    4 cycles
+evaluation, worst case           900 - 889 cycles                  11 cycles
+evaluation, workload run         900 - 719 cycles                  181 cycles
+copy turnaround                  1,024 - 874 cycles                150 cycles
+Newton iteration, lower search   40 - 37 cycles                    3 cycles
 logic per cycle                  (6.25 - 0.19) / 1.05 ns           5.77 ns
 SRAM read path                   6.25 - 0.19 - 5.5 ns              0.56 ns
 west and south input share       6.25 - 0.19 - 2.8 ns              3.26 ns
@@ -793,7 +877,7 @@ minimum reset                    8 - 3 edges                       5 edges
 IR drop                          3% of 1.2 V                       36 mV
 ================================ ================================= ============
 
-The lane count follows from the first synthesis, where ``LANES`` is set to the
-value whose cell count comes nearest 105,000. The plan's count for four lanes
-with radix-4 Booth multipliers is 100,000 to 135,000 cells before clock and
-repair buffers, so three lanes, with 144 cycles of margin, are a real outcome.
+``LANES`` is set to the value whose first synthesis comes nearest 105,000
+cells. Two lanes gave 106,149 cells, three 133,649 and four 163,173 (run 1),
+so ``LANES`` = 2. The plan's estimate of 100,000 to 135,000 cells for four
+lanes was low, because a lane alone came to about 26,000 cells.

@@ -22,6 +22,9 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 2   5759df1    placement   3          -1.049  -39.63   n/a   n/a      n/a   2.30       02_first_placement.rst
 3   5759df1    placement   4          -1.032  -56.72   n/a   n/a      n/a   2.71       02_first_placement.rst
 4   0441e41    placement   2          -0.082  -0.653   n/a   n/a      n/a   1.87       02_first_placement.rst
+5   661e7b9    GDS (A-I)   2          +0.292  0        +.077 8        0     1.98       03_first_route.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
-Areas are standard-cell areas. The eleven macros add 0.98 mm2 in every run.
+Run 5 gives the sign-off's slack on extracted parasitics, setup at the slow
+corner and hold at the fast one, and the router's DRC count. Areas are
+standard-cell areas. The eleven macros add 0.98 mm2 in every run.
