@@ -881,3 +881,11 @@ IR drop                          3% of 1.2 V                       36 mV
 cells. Two lanes gave 106,149 cells, three 133,649 and four 163,173 (run 1),
 so ``LANES`` = 2. The plan's estimate of 100,000 to 135,000 cells for four
 lanes was low, because a lane alone came to about 26,000 cells.
+
+13. RTL Freeze
+==============
+
+The RTL is frozen at commit 0441e41, the last change to ``rtl/``, after the
+first full pass to GDS and the whole sign-off run called for no RTL change.
+A later RTL change needs a reason from a report, a review or a failing test,
+and is made as an ECO with its own sign-off configuration.
