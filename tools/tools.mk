@@ -68,12 +68,14 @@ SIMULATE_ACTIVITY = $(call SIMULATE_NETLIST,$(1),$(2),$(3)) --activity $(4) --ac
 
 EQUIV_THREADS   ?= 4
 EQUIV_WALL_S    ?= 3600
-EQUIV_JOB       := tools/equivalence.yaml
+EQUIV_JOB        := tools/equivalence.yaml
+EQUIV_ROUTED_JOB := tools/equivalence_routed.yaml
 EQUIV_RUN        = $(EQUIVALENCE_TOOL) --config
 
-# $(call EQUIV_REFERENCE,TOP,PARAMETERS,LIBERTY_FILES,OUTPUT,FINDINGS,SOURCES)
+# $(call EQUIV_REFERENCE,TOP,PARAMETERS,LIBERTY_FILES,OUTPUT,FINDINGS,SOURCES[,REMOVED_PORTS])
 EQUIV_REFERENCE  = $(SYNTHESIS_TOOL) ref --top $(1) $(foreach parameter,$(2),-G $(parameter)) \
-                   $(foreach lib,$(3),--lib $(lib)) -o $(4) --findings $(5) $(6)
+                   $(foreach lib,$(3),--lib $(lib)) $(foreach port,$(7),--remove-port $(port)) \
+                   -o $(4) --findings $(5) $(6)
 
 # ----------------------------------------------------------------------------
 # Versions
