@@ -83,7 +83,7 @@ endef
 FORCE:
 
 .PHONY: all synth floorplan scan power_grid place scan_chains cts global_route route final gds \
-        picture floorplan-check equivalence lanes versions clean-flow
+        picture floorplan-check equivalence lanes versions clean-flow views equivalence-routed
 
 all: gds
 
@@ -271,6 +271,72 @@ versions:
 clean-flow:
 	rm -rf $(BUILD)/*.digest $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/1_synth.v $(SYNTH_DIR) \
 	       $(BUILD)/6_final.* $(BUILD)/scan_chains.txt $(REPORTS) $(LOGS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS        := build/views
+VIEW_CORNERS := slow typ fast
+
+VIEW_LIBERTY_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+VIEW_LIBERTY_typ  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                     $(foreach m,$(SRAMS),$(PLATFORM)/lib/$(m)_typ_1p20V_25C.lib)
+VIEW_LIBERTY_fast := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
+
+VIEW_TIMING_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_FILES        := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
+                     $(VIEWS)/$(TOP).sdc $(VIEW_TIMING_FILES)
+
+views: $(VIEW_FILES) scripts/check_views.tcl
+	$(call logged,views_check,env VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBERTY='$(VIEW_TIMING_FILES)' \
+	    openroad -no_init -no_splash -exit scripts/check_views.tcl)
+	@grep -E '^(PASS|FAIL)' $(LOGS)/views_check.log
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The extraction rules hold one process corner, so one SPEF serves all views.
+$(VIEWS)/$(TOP).spef: $(BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call logged,views,env VIEWS_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl)
+
+# The timing views leave out the input drivers, which the chip's own
+# constraints give. Each corner is written in a session of its own, because
+# with several corners loaded the fast view takes the slow clock-to-output.
+$(BUILD)/views_timing.sdc: $(SDC_FILE)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(TOP).spef $(BUILD)/views_timing.sdc flow/timing_view.tcl
+	@mkdir -p $(@D)
+	$(call logged,timing_view_$*,env VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_LIBERTY='$(VIEW_LIBERTY_$*)' \
+	    VIEW_SDC=$(BUILD)/views_timing.sdc VIEW_SPEF=$(VIEWS)/$(TOP).spef $(LAYOUT_RUN) flow/timing_view.tcl)
+
+# Equivalence of the routed netlist, with scan held off
+EQUIV_ROUTED_DIR = $(realpath $(BUILD))/equivalence_routed
+SCAN_OUTPUTS    := scan_out
+
+equivalence-routed: $(BUILD)/6_final.odb $(EQUIV_ROUTED_JOB) flow/equivalence_netlist.tcl
+	@rm -rf $(EQUIV_ROUTED_DIR) && mkdir -p $(EQUIV_ROUTED_DIR)/inputs $(LOGS)
+	$(call logged,equivalence_routed_netlist,env NETLIST_FILE=$(EQUIV_ROUTED_DIR)/inputs/netlist.v \
+	    REMOVED_PORTS='$(SCAN_OUTPUTS)' $(LAYOUT_RUN) flow/equivalence_netlist.tcl)
+	@cp -r $(SYNTH_DIR)/hints $(EQUIV_ROUTED_DIR)/inputs/hints
+	$(call logged,equivalence_routed_reference,$(call EQUIV_REFERENCE,$(TOP),$(if $(LANES),LANES=$(LANES)), \
+	    $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),$(EQUIV_ROUTED_DIR)/inputs/reference.v, \
+	    $(EQUIV_ROUTED_DIR)/inputs/findings.txt,$(RTL_FILES),$(SCAN_OUTPUTS)))
+	@sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	     -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	     $(EQUIV_ROUTED_JOB) > $(EQUIV_ROUTED_DIR)/job.yaml
+	$(call logged,equivalence_routed,(cd $(EQUIV_ROUTED_DIR) && $(EQUIV_RUN) job.yaml))
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -490,7 +556,7 @@ size-check: $(BUILD)/1_synth.v
 # ----------------------------------------------------------------------------
 
 CI_STEPS := model-test unit-tests signoff-function gds size-check equivalence signoff-early floorplan-check \
-            signoff-layout newton-bound four-state clock-insertion scan-shift
+            signoff-layout equivalence-routed newton-bound four-state clock-insertion scan-shift
 
 ci:
 	@passed=0; failed=0; failures=""; \
