@@ -60,6 +60,7 @@
       "+test=edges",
       "+test=newton",
       "+test=maps",
+      "+test=precision",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

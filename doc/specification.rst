@@ -817,14 +817,20 @@ Run                    Content
 ``+test=backpressure`` random ``east_tready``, and a long read-back held by
                        ``east_tready`` while frames arrive
 ``+test=reset``        minimum-length resets in mid-frame, mid-packet and
-                       mid-result from a random start state, the reset notice,
-                       the NOP flush, and an access in the first cycle after
-                       reset
+                       mid-result from a random start state, resets one edge
+                       before, at and after a frame's first beat, the reset
+                       notice, the NOP flush, and an access in the first cycle
+                       after reset
 ``+test=edges``        stencils at the grid edges and points beyond the grid
 ``+test=newton``       steps past each window edge, a frame without a saddle
                        and then one with a saddle, a window rewrite, and frame
                        flags against sticky flags
 ``+test=maps``         flat and linear maps at every fraction, and saddle maps
+``+test=precision``    gains of -1.0 that expose single counts of every error,
+                       points where one sample's lowest bit changes the flux
+                       in every stencil position, a rounding tie in a
+                       second-derivative sum, and a Newton step at the
+                       tolerance boundary
 ``+test=random``       random packet mixes, gaps and ready patterns
 ====================== ========================================================
 

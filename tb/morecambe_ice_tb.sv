@@ -1262,6 +1262,36 @@ module morecambe_ice_tb;
     send_nop();
     ready_mode = READY_HIGH;
 
+    // Reset first sampled one edge before, at and one edge after the edge
+    // that transfers a frame's first beat. That frame is discarded whole.
+    note("reset around a frame's first beat");
+    for (int offset = -1; offset <= 1; offset++) begin
+      drain();
+      plasma_map(drive_grid, drifted_plasma(8 + offset, 100), driver_state);
+      fork
+        begin
+          if (offset < 0)
+            @(negedge clk);
+          send_frame(drive_grid);
+        end
+        begin
+          if (offset >= 0)
+            #(period_ns / 8.0);
+          if (offset > 0) begin
+            @(negedge clk);
+            #(period_ns / 8.0);
+          end
+          scenario(offset < 0 || (west_tvalid === 1'b1 && west_tready === 1'b1),
+                   "west beat offered as rst_n falls");
+          apply_reset();
+        end
+      join
+      send_nop();
+      plasma_map(drive_grid, drifted_plasma(12 + offset, 100), driver_state);
+      send_frame(drive_grid);
+    end
+    drain();
+
     // Registers are back at their reset values, the memories are not
     note("registers are back at their reset values");
     send_read(TARGET_REGISTERS, 0, 6);
@@ -1269,7 +1299,7 @@ module morecambe_ice_tb;
     plasma_map(drive_grid, drifted_plasma(7, 100), driver_state);
     send_frame(drive_grid);
     drain();
-    scenario(resets_applied == 7, $sformatf("seven resets (%0d)", resets_applied));
+    scenario(resets_applied == 10, $sformatf("ten resets (%0d)", resets_applied));
   endtask
 
   // ==========================================================================
@@ -1502,6 +1532,123 @@ module morecambe_ice_tb;
   endtask
 
   // ==========================================================================
+  // Test: precision
+  // ==========================================================================
+
+  task automatic write_readout_gains();
+    logic [63:0] block [$];
+    for (int memory = 0; memory < 2; memory++) begin
+      block.delete();
+      for (int address = 0; address < 256; address++)
+        block.push_back(readout_gain_word(memory, address));
+      send_write(memory == 0 ? TARGET_GAIN0 : TARGET_GAIN1, 0, block);
+    end
+  endtask
+
+  // Flat map, so that both searches fail at once and the next ones start
+  // from the window centres
+  task automatic send_flat_frame();
+    linear_map(drive_grid, random_range(driver_state, -(1 << 20), 1 << 20), 0, 0);
+    send_frame(drive_grid);
+  endtask
+
+  function automatic newton_step_t step_at(input logic [15:0] r, input logic [15:0] z, input int zz_change);
+    lane_result_t lane;
+    lane        = flux_at(drive_grid, r, z);
+    lane.psi_zz = lane.psi_zz + zz_change;
+    return newton_step(lane, register_word[WORD_TOLERANCE][21:16]);
+  endfunction
+
+  function automatic bit zz_sensitive(input logic [15:0] r, input logic [15:0] z);
+    newton_step_t step;
+    newton_step_t lowered;
+    step    = step_at(r, z, 0);
+    lowered = step_at(r, z, -1);
+    return !step.determinant_fail && !lowered.determinant_fail &&
+           (step.step_r != lowered.step_r || step.step_z != lowered.step_z);
+  endfunction
+
+  task automatic test_precision();
+    logic [63:0]  block [$];
+    logic [31:0]  point;
+    int           position;
+    int           first;
+    int           radial;
+    int           slope;
+    bit           aimed;
+    newton_step_t step;
+    int           tolerance;
+    real          centre;
+
+    cycle_limit = 120000;
+    start_run();
+    write_readout_gains();
+    first = frames_committed;
+
+    // Points at which one sample's least significant bit moves the flux,
+    // each listed twice so that both lanes evaluate it
+    for (int frame = 0; frame < 16; frame++) begin
+      random_map(drive_grid, driver_state, 1 << 19);
+      block.delete();
+      for (int pair = 0; pair < 32; pair++) begin
+        /* verilator unroll_disable */
+        position = (frame * 32 + pair) % 16;
+        point    = lsb_sensitive_point(drive_grid, position / 4, position % 4, driver_state);
+        block.push_back(control_entry(point[15:0], point[31:16], 0));
+        block.push_back(control_entry(point[15:0], point[31:16], 0));
+      end
+      send_write(TARGET_CONTROL, 0, block);
+      send_frame(drive_grid);
+    end
+
+    // First Newton step from a second-derivative sum on a positive tie,
+    // with a tolerance wide enough to stop after that step
+    write_register_word(WORD_UPPER_WINDOW, window_word(12.0, 20.0, 36.5, 44.5));
+    write_register_word(WORD_LOWER_WINDOW, window_word(12.0, 20.0, 16.5, 24.5));
+    write_register_word(WORD_TOLERANCE, {42'd0, 6'd0, 16'hFFFF});
+    for (int trial = 0; trial < 3; trial++) begin
+      send_flat_frame();
+      aimed = 1'b0;
+      for (int attempt = 0; attempt < 50 && !aimed; attempt++) begin
+        radial = random_range(driver_state, 1000, 5000);
+        slope  = random_range(driver_state, 3, 12) * ((random_range(driver_state, 0, 1) == 0) ? 1 : -1);
+        tie_saddle_map(drive_grid, radial, slope, random_range(driver_state, -(1 << 20), 1 << 20), 16, 40, 20);
+        aimed = zz_sensitive(fixed(16.0), fixed(40.5)) && zz_sensitive(fixed(16.0), fixed(20.5));
+      end
+      scenario(aimed, "a tied second-derivative sum moves both first steps");
+      send_frame(drive_grid);
+    end
+
+    // First radial step just beyond the step tolerance, with bit 1 of the
+    // step clear
+    write_register_word(WORD_UPPER_WINDOW, window_word(10.0, 22.0, 40.0, 48.0));
+    write_register_word(WORD_LOWER_WINDOW, window_word(4.0, 28.0, 3.0, 27.0));
+    for (int trial = 0; trial < 4; trial++) begin
+      send_flat_frame();
+      aimed     = 1'b0;
+      tolerance = 0;
+      for (int attempt = 0; attempt < 200 && !aimed; attempt++) begin
+        centre = 16.0 + random_real(driver_state, 0.3, 4.0);
+        offset_saddle_map(drive_grid, centre, random_real(driver_state, 500.0, 4000.0),
+                          random_real(driver_state, 100.0, 500.0), 44.0, 15.0);
+        step      = step_at(fixed(16.0), fixed(44.0), 0);
+        tolerance = -int'(step.step_r) - 1 - (trial % 2);
+        aimed     = !step.determinant_fail && step.step_r < -17'sd3 && step.step_r[1] == 1'b0 &&
+                    (step.step_z < 0 ? -int'(step.step_z) : int'(step.step_z)) <= tolerance;
+      end
+      scenario(aimed, "a radial step one or two counts beyond the tolerance");
+      write_register_word(WORD_TOLERANCE, {42'd0, 6'd0, 16'(tolerance)});
+      send_frame(drive_grid);
+    end
+    send_read(TARGET_REGISTERS, 0, 6);
+    drain();
+
+    for (int trial = 0; trial < 4; trial++)
+      scenario(logged(first + 23 + 2 * trial).search[0].iterations >= 4'd2,
+               $sformatf("step beyond the tolerance does not end search %0d", trial));
+  endtask
+
+  // ==========================================================================
   // Test: random
   // ==========================================================================
 
@@ -1731,6 +1878,7 @@ module morecambe_ice_tb;
       "edges":        test_edges();
       "newton":       test_newton();
       "maps":         test_maps();
+      "precision":    test_precision();
       "random":       test_random();
       default:        finish_fail({"unknown test ", test_name});
     endcase

@@ -204,6 +204,64 @@ package morecambe_ice_tb_pkg;
     return plasma;
   endfunction
 
+  // Saddle with one count of Z curvature and its own vertical centre on
+  // each side of row 30. The sample two rows above each start point is one
+  // higher, so that column's second-derivative sum ends on a positive tie
+  // at t = 0.5.
+  function automatic void tie_saddle_map(ref grid_t grid, input int radial, input int slope_z,
+                                         input int offset, input int r0, input int upper_z0,
+                                         input int lower_z0);
+    /* verilator no_inline_task */
+    int dr;
+    int dz;
+    for (int index = 0; index < 2048; index++) begin
+      dr = (index % 32) - r0;
+      dz = (index / 32) - ((index / 32 >= 30) ? upper_z0 : lower_z0);
+      grid[index / 32][index % 32] = offset - radial * dr * dr + dz * dz + slope_z * (index / 32);
+    end
+    grid[upper_z0 + 2][r0] = grid[upper_z0 + 2][r0] + 1;
+    grid[lower_z0 + 2][r0] = grid[lower_z0 + 2][r0] + 1;
+  endfunction
+
+  // Saddle with its radial centre at r_centre grid units
+  function automatic void offset_saddle_map(ref grid_t grid, input real r_centre, input real radial,
+                                            input real vertical, input real upper_z0, input real lower_z0);
+    /* verilator no_inline_task */
+    real dr;
+    real dz;
+    for (int index = 0; index < 2048; index++) begin
+      dr = real'(index % 32) - r_centre;
+      dz = real'(index / 32) - ((index / 32 >= 30) ? upper_z0 : lower_z0);
+      grid[index / 32][index % 32] = to_sample(vertical * dz * dz - radial * dr * dr);
+    end
+  endfunction
+
+  // Point whose flux depends on the least significant bit of stencil
+  // sample (a, b), found by toggling that bit in the model
+  function automatic logic [31:0] lsb_sensitive_point(ref grid_t grid, input int a, input int b,
+                                                      ref int unsigned state);
+    /* verilator no_inline_task */
+    logic [15:0] r;
+    logic [15:0] z;
+    int          row;
+    int          column;
+    int          base;
+    bit          moves_flux;
+    for (int attempt = 0; attempt < 5000; attempt++) begin
+      r          = 16'(random_range(state, 1024, 30 * 1024 - 1));
+      z          = 16'(random_range(state, 1024, 62 * 1024 - 1));
+      row        = int'(z >> 10) - 1 + a;
+      column     = int'(r >> 10) - 1 + b;
+      base       = lane_evaluate(grid, r, z).psi;
+      grid[row][column] = grid[row][column] ^ 1;
+      moves_flux = lane_evaluate(grid, r, z).psi != base;
+      grid[row][column] = grid[row][column] ^ 1;
+      if (moves_flux)
+        break;
+    end
+    return {z, r};
+  endfunction
+
   // ==========================================================================
   // Gains
   // ==========================================================================
@@ -212,6 +270,20 @@ package morecambe_ice_tb_pkg;
     logic [63:0] word;
     for (int q = 0; q < 4; q++)
       word[16 * q +: 16] = 16'(random_range(state, -magnitude, magnitude));
+    return word;
+  endfunction
+
+  // Gain -1.0 from error k to coil k mod 24 and 0 elsewhere, so that every
+  // request is exactly minus the sum of its two or three errors
+  function automatic logic [63:0] readout_gain_word(input int memory, input int address);
+    logic [63:0] word;
+    int          coil;
+    word = 64'd0;
+    for (int q = 0; q < 4; q++) begin
+      coil = 8 * (address / 64) + 4 * memory + q;
+      if (address < 192 && (address % 64) % 24 == coil)
+        word[16 * q +: 16] = 16'h8000;
+    end
     return word;
   endfunction
 
