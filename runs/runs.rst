@@ -23,6 +23,7 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 3   5759df1    placement   4          -1.032  -56.72   n/a   n/a      n/a   2.71       02_first_placement.rst
 4   0441e41    placement   2          -0.082  -0.653   n/a   n/a      n/a   1.87       02_first_placement.rst
 5   661e7b9    GDS (A-I)   2          +0.292  0        +.077 8        0     1.98       03_first_route.rst
+6   661e7b9    sign-off    2          +0.292  0        +.077 8        0     1.98       04_whole_signoff.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
 Run 5 gives the sign-off's slack on extracted parasitics, setup at the slow

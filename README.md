@@ -19,19 +19,22 @@ edge, the lanes, tracker and gain unit in the centre.
 ## Status
 
 The design is **not signed off**. The whole sign-off run on the routed
-layout passed every check that it ran except `mutants` (22 of 30 mutants
-caught against a bar of 26), which stands in `signoff/pending`. The figures
-below come from commit 661e7b9 (layout run I of `runs/03_first_route.rst`)
-unless the table says otherwise. The RTL is frozen at commit 0441e41, its last change
-(`doc/specification.rst`, section 13).
+layout (run 6, `runs/04_whole_signoff.rst`) passed 27 checks, DRC and LVS
+among them, and failed `mutants` and `record`. The bench now catches 25 of
+the 30 drawn mutants against a bar of 26; the five survivors stand in
+`signoff/pending`. `runs/signoff.csv` was written by a recorded run after
+it. The figures below come from the layout of commit 661e7b9 (layout run I
+of `runs/03_first_route.rst`) unless the table says otherwise. The RTL is
+frozen at commit 0441e41, its last change (`doc/specification.rst`,
+section 13).
 
 The targets of the requirements against the measured results are given in
 the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 160 MHz, 5% OCV, 190 ps | >= 0 ns | +0.292 ns | sign-off `slack`, whole run |
-| Hold at the fast corner, 50 ps | >= 0 ns | +0.077 ns | sign-off `slack`, whole run |
+| Setup at the slow corner, 160 MHz, 5% OCV, 190 ps | >= 0 ns | +0.292 ns | sign-off `slack`, run 6 |
+| Hold at the fast corner, 50 ps | >= 0 ns | +0.077 ns | sign-off `slack`, run 6 |
 | Scan shift at 25 MHz, both modes clean | >= 0 ns | pass | sign-off `slack` (mode `shift`) |
 | Full scan | every flop | 12,973 flops on 16 chains | `make scan-shift`, `make floorplan-check` |
 | Clock gating | coarse and fine | 11 coarse, 1,683 fine gates | synthesis report, run 1 |
@@ -41,10 +44,10 @@ the following table.
 | Idle standard-cell power against the workload | <= 15% | 13.9% (8.32 of 60.02 mW, typical) | `make idle-power`, run I |
 | Outline 1.5 : 1, starting utilization 62% | 1.5, 62% | 2574.7 x 1716.1 um, 62.0% (67.0% final) | `make floorplan-check`, run I |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | pass | sign-off `routing`, floorplan check |
-| Static IR drop per rail | <= 3% | 0.08% VDD, 0.13% VSS | sign-off `ir`, whole run |
+| Static IR drop per rail | <= 3% | 0.08% VDD, 0.13% VSS | sign-off `ir`, run 6 |
 | Evaluation latency after a frame's last beat | <= 900 cycles | 719 (workload), 889 worst case | bench figure, `+test=newton` |
 | West stall cycles, back-to-back frames | 0 | 0 | bench figure |
-| DRC and LVS | clean | DRC 0 markers, LVS clean | sign-off `drc`, `lvs`, run I |
+| DRC and LVS | clean | DRC 0 markers, LVS clean | sign-off `drc`, `lvs`, run 6 |
 
 The IR-drop figure feeds each rail over the whole length of its TopMetal1
 straps, which is how the chip's TopMetal2 will reach them. It therefore
@@ -53,15 +56,15 @@ power).
 
 Open items:
 
-- `mutants`: the bench catches 22 of the 30 drawn mutants; the survivors
-  are being answered with better tests.
+- `mutants`: 25 of 30 caught (bar 26). The five survivors change no port
+  in any run that the specification allows (reasons in `signoff/pending`).
 - The locked limits state a planned size of 210,000 cells where the
   requirements plan about 105,000. `scripts/check_size.py` holds synthesis
   to 1.5 times the requirements' figure in its place (101,566 logic cells).
 - The 40-bit accumulator saturation of the gain unit can never act with
   24-bit errors and Q1.15 gains, so its logic is untestable from the ports.
-- The hand-off views (`make views`) and the equivalence of the routed
-  netlist are new and not yet part of a recorded run.
+- The hand-off views (`make views`) carry one SPEF, because the flow's
+  extraction rules hold one process model, and Liberty for `func` only.
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -75,7 +78,7 @@ in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, the bench with coverage and mutants, the full flow to GDS, equivalence, the early and layout sign-off checks and the own checks |
+| `make ci` | the test command: model and unit tests, the bench with coverage and mutants, the full flow to GDS, equivalence of the synthesized and routed netlists, the early and layout sign-off checks and the own checks |
 | `make gds` | synthesis to GDS in `build/flow/` (about three minutes) |
 | `make views` | hand-off views in `build/views/` |
 | `make signoff` | the whole sign-off and the own checks |
