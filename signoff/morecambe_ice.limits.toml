@@ -84,3 +84,12 @@ max    = 900
 [[goal]]
 figure = "bench_west_stall_cycles"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Block outline at 1.5 : 1 and 62% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 4650000
