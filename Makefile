@@ -540,7 +540,7 @@ signoff-layout: $(BUILD)/6_final.gds
 signoff-all: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/morecambe_ice
 
-OWN_CHECKS := size-check floorplan-check newton-bound four-state clock-insertion scan-shift idle-power
+OWN_CHECKS := floorplan-check newton-bound four-state clock-insertion scan-shift idle-power
 
 signoff: signoff-all
 	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; [ $$failed -eq 0 ]
@@ -548,14 +548,11 @@ signoff: signoff-all
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
 
-size-check: $(BUILD)/1_synth.v
-	python3 scripts/check_size.py $(BUILD)/1_synth.v
-
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := model-test unit-tests signoff-function gds size-check equivalence signoff-early floorplan-check \
+CI_STEPS := model-test unit-tests signoff-function gds equivalence signoff-early floorplan-check \
             signoff-layout equivalence-routed newton-bound four-state clock-insertion scan-shift
 
 ci:

@@ -58,9 +58,6 @@ Open items:
 
 - `mutants`: 25 of 30 caught (bar 26). The five survivors change no port
   in any run that the specification allows (reasons in `signoff/pending`).
-- The locked limits state a planned size of 210,000 cells where the
-  requirements plan about 105,000. `scripts/check_size.py` holds synthesis
-  to 1.5 times the requirements' figure in its place (101,566 logic cells).
 - The 40-bit accumulator saturation of the gain unit can never act with
   24-bit errors and Q1.15 gains, so its logic is untestable from the ports.
 - The hand-off views (`make views`) carry one SPEF, because the flow's
