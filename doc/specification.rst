@@ -626,14 +626,18 @@ With these margins, sign-off on layout run I gave +0.292 ns of setup slack in
 9. Floorplan
 ============
 
-9.1 Core size
--------------
+9.1 Outline
+-----------
 
-The core is a rectangle of 1.5 : 1, wider than tall, sized for 62%
-utilization with cells and macros counted together. Flops are counted at the
-size of the scan flops that replace them. The core is derived in the
-following table from the macro sizes in the PDK's LEF views and the first
-synthesis with ``LANES`` = 2 (run 1).
+The block outline is the die, which chip integration places. It is a
+rectangle of 1.5 : 1, wider than tall. The core inside it, less fixed margins,
+is sized for 62% starting utilization with cells and macros counted
+together, and flops are counted at the size of the scan flops that replace
+them. The margins are whole sites (0.48 um) and whole rows (3.78 um), so the
+core is slightly wider than 1.5 : 1. The die height is rounded to whole rows
+and the width to whole sites, which keeps the die within one row of 1.5 : 1.
+The following table derives the outline from the macro sizes in the PDK's LEF
+views and the first synthesis with ``LANES`` = 2 (run 1).
 
 =================================== ===========================================
 Quantity                            Value
@@ -642,12 +646,15 @@ Quantity                            Value
 64x64 macro                         784.48 x 64.36 um, 0.0505 mm2
 eleven macros                       0.982 mm2
 standard cells with scan flops      1.758 mm2
-core area at 62%                    (1.758 + 0.982) / 0.62 = 4.419 mm2
-core outline at 1.5 : 1             2,574.72 x 1,716.12 um
-die, margins 20.16 um east and      2,615.04 x 1,761.48 um
-west, 22.68 um north and south
+core area at 62%                    (1.758 + 0.982) / 0.62 = 4.420 mm2
+margins                             20.16 um east and west, 22.68 um north
+                                    and south
+die at 1.5 : 1                      2,630.88 x 1,753.92 um, 4.614 mm2
+core                                2,590.56 x 1,708.56 um, 4.426 mm2,
+                                    61.9% utilization
 =================================== ===========================================
 
+The die area is held to at most 4,650,000 um2 by the sign-off's limits.
 Repair and clock buffers raise the cell area after placement. Layout run I
 ends with 1.977 mm2 of cells, or about 67% utilization.
 
@@ -754,8 +761,8 @@ VDD, VSS                     core   TopMetal1 vertical straps over the full
 The floorplan check (``floorplan-check``) holds the placed design and the
 flow's settings to the following rules:
 
-- the core aspect ratio is 1.5 : 1 within 1%, the core lies at least 20 um
-  inside the die, and utilization is between 61% and 72%,
+- the die aspect ratio is 1.5 : 1 within one row height, the core lies at
+  least 20 um inside the die, and utilization is between 61% and 72%,
 - every macro is fixed inside the core in orientation R0 or MX, with the
   grid pairs, channels and pair gaps of section 9.3,
 - no cell lies in a macro halo, and every grid channel carries its partial

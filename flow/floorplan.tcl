@@ -84,26 +84,35 @@ set pair_pitch   [expr {2 * $grid_height + $grid_channel + $pair_gap}]
 set least_height [expr {4 * $pair_pitch - $pair_gap}]
 set least_width  [expr {3 * $grid_width + 2 * $macro_gap + $east_strip_width}]
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area * $core_aspect)}]
-set core_width  [expr {max($core_width, $least_width, $least_height * $core_aspect)}]
 foreach lib [$db getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {
         break
     }
 }
-set row_height  [microns [$site getHeight]]
-set site_width  [microns [$site getWidth]]
-set core_width  [snap $core_width $site_width]
-set core_height [snap [expr {$core_width / $core_aspect}] $row_height]
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
 
-set core_x0 $core_margin_x
-set core_y0 $core_margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $core_margin_x}]
-set die_y1  [expr {$core_y1 + $core_margin_y}]
+# The die is the outline that the chip places, so it takes the aspect ratio.
+# The core inside it, less the margins, holds cells and macros at the
+# starting utilization: (W - 2 mx) (W / a - 2 my) = area, solved for W.
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set quadratic [expr {1.0 / $die_aspect}]
+set linear    [expr {-2.0 * ($core_margin_y + $core_margin_x / $die_aspect)}]
+set constant  [expr {4.0 * $core_margin_x * $core_margin_y - $core_area}]
+set die_width [expr {(-$linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
+set die_width [expr {max($die_width, $least_width + 2 * $core_margin_x,
+                         ($least_height + 2 * $core_margin_y) * $die_aspect)}]
+
+# Height to whole rows, then width to whole sites at the aspect ratio
+set die_y1      [snap [expr {$die_width / $die_aspect}] $row_height]
+set die_x1      [snap [expr {$die_y1 * $die_aspect}] $site_width]
+set core_x0     $core_margin_x
+set core_y0     $core_margin_y
+set core_x1     [expr {$die_x1 - $core_margin_x}]
+set core_y1     [expr {$die_y1 - $core_margin_y}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_x1 $die_y1] \

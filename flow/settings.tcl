@@ -17,7 +17,7 @@ set supply_pin_layer   TopMetal1
 # ----------------------------------------------------------------------------
 
 set core_utilization   0.62
-set core_aspect        1.5
+set die_aspect         1.5
 # The grid wants the core at least 20 um inside the die. The margins are
 # multiples of the site width (0.48) and of the row height (3.78), so that
 # rows and tracks start in step.

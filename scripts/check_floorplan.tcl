@@ -46,8 +46,8 @@ set problems {}
 if {$core_utilization != $target_utilization} {
     lappend problems "core_utilization is $core_utilization, not $target_utilization"
 }
-if {$core_aspect != $target_aspect} {
-    lappend problems "core_aspect is $core_aspect, not $target_aspect"
+if {$die_aspect != $target_aspect} {
+    lappend problems "die_aspect is $die_aspect, not $target_aspect"
 }
 if {$signal_layers ne [list $signal_bottom $signal_top]} {
     lappend problems "signal_layers are $signal_layers"
@@ -70,11 +70,15 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
+set die_width   [microns [$die dx]]
+set die_height  [microns [$die dy]]
+set row_height  [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
+# The die snaps to whole rows, so its aspect may miss by one row at most.
 set problems {}
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - $target_aspect) > 0.01 * $target_aspect} {
-    lappend problems [format "core aspect %.3f" $aspect]
+set aspect [expr {$die_width / $die_height}]
+if {abs($die_width - $target_aspect * $die_height) > $target_aspect * $row_height} {
+    lappend problems [format "die aspect %.4f (%.2f x %.2f um)" $aspect $die_width $die_height]
 }
 foreach {side inset} [list \
         west  [expr {[$core xMin] - [$die xMin]}] east  [expr {[$die xMax] - [$core xMax]}] \
@@ -83,7 +87,8 @@ foreach {side inset} [list \
         lappend problems [format "core %.2f um inside the die on the %s side" [microns $inset] $side]
     }
 }
-verdict outline $problems [format "(core %.2f x %.2f um)" $core_width $core_height]
+verdict outline $problems [format "(die %.2f x %.2f um, aspect %.4f, core %.2f x %.2f um)" \
+    $die_width $die_height $aspect $core_width $core_height]
 
 set cell_area  0.0
 set macro_area 0.0
