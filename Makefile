@@ -231,9 +231,10 @@ picture: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.tcl
 	$(call logged,picture,env QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -exit flow/picture.tcl)
 
-# README picture of the routed block, committed with this rule as its generator
-readme-picture: $(BUILD)/6_final.def flow/picture.tcl
-	$(call logged,readme_picture,env QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout.png PICTURE_RESOLUTION=5.0 openroad -no_init -no_splash -exit flow/picture.tcl)
+# README picture of the routed block (macros, density, pins), committed with
+# this rule as its generator
+readme-picture: $(BUILD)/6_final.def flow/picture.py
+	$(call logged,readme_picture,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout.png -rd width=1500)
 
 floorplan-check: $(BUILD)/3_place.def
 	$(call logged,floorplan_check,env DEF_FILE=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
