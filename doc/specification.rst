@@ -222,6 +222,57 @@ A_DOUT          capture flop in the wrapper, with no logic in between
 
 Read data leaves the wrapper two cycles after the enable.
 
+3.9 Internal contracts
+----------------------
+
+The units keep the contracts in the following table with each other. No
+port shows them directly, so the contract bench binds a checker into each
+unit (``tests/contracts``, run by ``make contracts``). A cycle is one edge of
+the clock of the unit named, and an edge of the internal reset is one at
+which the reset register's output is sampled low (edge 2 onwards in section
+6.2).
+
+===== ====================== ==================================================
+Name  Unit                   Contract
+===== ====================== ==================================================
+K1    stencil scheduler      An accepted point goes to exactly one lane, and
+                             only to a lane that has taken no point in the 11
+                             cycles before.
+K2    stencil scheduler      That lane is the first free one in order from the
+                             lane after the last one served. After reset the
+                             order starts at lane 0.
+K3    interpolation lane     Each stencil gives exactly one result, from the
+                             lane that loaded it and with its tag, 18 cycles
+                             after its first beat.
+K4    evaluation controller  The count of reference fluxes held equals the
+                             control points issued less the control-point
+                             results returned since the evaluation started, and
+                             it never exceeds 16, the depth of the reference
+                             queue.
+K5    multiply-accumulate    A unit gives one request pulse per coil, three
+      unit                   cycles after the 64th and last term of that coil
+                             enters it, and no pulse at any other time.
+K6    packet unit, grid      After every edge of the internal reset, the frame
+      buffer, stencil        start, grid write, commit, abort, memory enable
+      scheduler, evaluation  and write, register write, read-back and
+      controller             configuration-open strobes, the grid and scheduler
+                             read stages, the lane assignments and lane counts,
+                             the phase pulses and the memory ownership are 0.
+K7    evaluation controller  After a cycle with no evaluation, no grid copy
+                             filling or committed, no configuration packet or
+                             read-back open within the three cycles before, no
+                             east packet or reset notice pending and no point
+                             in a lane, the gates of the lanes, the tracker,
+                             the error and gain unit, the output unit, the grid
+                             copies' read paths, the gain memories and the
+                             control-point list are closed. Only the write path
+                             of the copy that the next frame will take stays
+                             clocked.
+===== ====================== ==================================================
+
+With two lanes the count of K4 reached 4 at most in every run of the
+testbench and of the contract bench, so the reference queue never fills.
+
 4. Arithmetic
 =============
 
@@ -465,7 +516,8 @@ The reset therefore sets the enables of all coarse gates, and the fine gates
 include the reset term in their enable.
 
 In idle only the trunk up to the coarse gates, the west skid buffer, the
-packet unit and the top-level control are clocked. Idle standard-cell power
+packet unit, the top-level control and the write path of the grid copy that
+the next frame will take are clocked. Idle standard-cell power
 is at most 15% of that under the sustained workload. Both figures are the
 block's power less that of the macros, over the idle stretch and over the
 back-to-back frames of the workload run. On layout run I the idle-power
@@ -841,7 +893,7 @@ Run                    Content
 ``+test=random``       random packet mixes, gaps and ready patterns
 ====================== ========================================================
 
-The other tests and checks are listed in the following table. The last six
+The other tests and checks are listed in the following table. The last seven
 are the project's scripts, run by the make target named, for targets that the
 sign-off command does not measure.
 
@@ -861,6 +913,10 @@ sign-off                         ``signoff run`` in ``func`` and ``shift``
                                  search, at most 40 cycles
 ``scan-shift``                   a pattern through every chain of the final
                                  netlist at 25 MHz
+``contracts``                    the contracts of section 3.9, checked inside
+                                 the units while minimum resets are swept
+                                 around accumulations, frames and
+                                 configuration accesses from random starts
 ``four-state``                   after 8 cycles of reset from an unknown
                                  state, ``west_tready`` and ``east_tvalid``
                                  are known, and ``east_tlast`` and
