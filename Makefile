@@ -523,6 +523,73 @@ unit-tests:
 	done
 
 # ----------------------------------------------------------------------------
+# Internal contracts
+# ----------------------------------------------------------------------------
+
+# The contract bench on a copy of the RTL, with CONTRACTS_PATCH applied when
+# it is given, from an unknown start (0) and from random two-state starts
+CONTRACTS_DIR   := build/contracts/run
+CONTRACTS_RUNS  ?= gain frames
+CONTRACTS_SEEDS ?= 1 2
+CONTRACTS_PATCH ?=
+
+.PHONY: contracts
+
+contracts:
+	@rm -rf $(CONTRACTS_DIR) && mkdir -p $(CONTRACTS_DIR)
+	@cp -r rtl $(CONTRACTS_DIR)/rtl
+	@$(if $(CONTRACTS_PATCH),patch -s -p1 -d $(CONTRACTS_DIR) < $(CONTRACTS_PATCH))
+	@sed 's|^rtl/|$(CONTRACTS_DIR)/rtl/|' tests/contracts/contracts_tb.f > $(CONTRACTS_DIR)/contracts_tb.f
+	@failed=0; \
+	for run in $(CONTRACTS_RUNS); do \
+	    for seed in 0 $(CONTRACTS_SEEDS); do \
+	        log=$(CONTRACTS_DIR)/$${run}_$$seed.log; \
+	        status=0; \
+	        if [ $$seed -eq 0 ]; then \
+	            $(call SIMULATE,$(CONTRACTS_DIR)/contracts_tb.f,contracts_tb,1) +test=$$run \
+	                > $$log 2>&1 || status=$$?; \
+	        else \
+	            $(call SIMULATE_RANDOM_START,$(CONTRACTS_DIR)/contracts_tb.f,contracts_tb,$$seed,$(TOP)) \
+	                +test=$$run +seed=$$seed > $$log 2>&1 || status=$$?; \
+	        fi; \
+	        if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	            echo "PASS contracts +test=$$run, start $$seed"; \
+	        else \
+	            echo "FAIL contracts +test=$$run, start $$seed (status $$status, $$log)"; \
+	            grep -m 2 -E '^ERROR|BENCH FAIL' $$log || tail -n 3 $$log; \
+	            failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Reasons for two surviving mutants: the last-term flag proof passes with 7
+# and 6 reset edges and must fail with 5, and the weight enumeration passes
+# on the kept bits and must fail when bit 15 is inverted instead.
+PROOF_DIR := build/contracts/proof
+
+.PHONY: survivor-proofs
+
+survivor-proofs:
+	@mkdir -p $(PROOF_DIR)
+	@failed=0; \
+	python3 tests/contracts/value_weight_enumeration.py > $(PROOF_DIR)/enumeration.log 2>&1 \
+	    && echo "PASS weight enumeration, bits 32:15" || { echo "FAIL weight enumeration"; failed=1; }; \
+	python3 tests/contracts/value_weight_enumeration.py --bit 15 > $(PROOF_DIR)/enumeration_bit15.log 2>&1 \
+	    && { echo "FAIL weight enumeration passed with bit 15 inverted"; failed=1; } \
+	    || echo "PASS weight enumeration fails with bit 15 inverted"; \
+	for task in prove exact short; do \
+	    status=0; \
+	    (cd tests/contracts && sby -f -d ../../$(PROOF_DIR)/$$task accumulation_final_proof.sby $$task) \
+	        > $(PROOF_DIR)/$$task.log 2>&1 || status=$$?; \
+	    result=$$(grep -o 'DONE (PASS\|DONE (FAIL' $(PROOF_DIR)/$$task.log | tail -n 1); \
+	    if [ $$task = short ]; then want="DONE (FAIL"; else want="DONE (PASS"; fi; \
+	    if [ "$$result" = "$$want" ]; then echo "PASS last-term proof $$task: $${result#DONE (}"; \
+	    else echo "FAIL last-term proof $$task: '$${result:-no result}' (status $$status)"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -553,7 +620,7 @@ signoff-early: $(BUILD)/3_place.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := model-test unit-tests signoff-function gds equivalence signoff-early floorplan-check \
+CI_STEPS := model-test unit-tests contracts survivor-proofs signoff-function gds equivalence signoff-early floorplan-check \
             signoff-layout equivalence-routed newton-bound four-state clock-insertion scan-shift
 
 ci:
