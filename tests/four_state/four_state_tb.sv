@@ -128,7 +128,7 @@ module four_state_tb;
     west_tuser  = user;
     west_tvalid = 1'b1;
     @(posedge clk);
-    while (west_tready !== 1'b1)
+    while (west_tready !== 1'b1 && cycle < CYCLE_LIMIT)
       @(posedge clk);
     @(negedge clk);
     west_tvalid = 1'b0;
