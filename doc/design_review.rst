@@ -13,8 +13,8 @@ The plan was reviewed against the requirements before design work by working
 concrete cases through it: area and pins against the floorplan, budgets
 across ports and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R11 and N1 came from the first review, and cases (a)
-to (d) from a second review of the plan after its fixes. Rows L1 and L2 are
-the two changes to the floorplan that the layout runs forced, each with the
+to (d) from a second review of the plan after its fixes. Rows L1 to L3 are
+the three changes to the floorplan that the layout runs forced, each with the
 run that showed the fault. Each finding is listed in the following table with
 its failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
@@ -95,6 +95,13 @@ or run that covers it.
 |        | only through that gap, and the westmost    |            |                                        |                                |
 |        | scan chain ran 20 times up and down the    |            |                                        |                                |
 |        | grid column.                               |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| L3     | Once the die became 1.5 : 1 (layout run J) | medium     | A hard blockage also covers the rows   | layout run K (overflow 3       |
+|        | the global route overflowed by 79 tracks,  |            | below the stack. The placed            | tracks, setup +0.483 ns, no    |
+|        | 57 of them in the 40 um gap between the    |            | utilization fell from 65.8% to 65.3%,  | router DRC)                    |
+|        | grid column and the control-point list.    |            | since placement then needed fewer      |                                |
+|        | Cells in the rows below the grid stack     |            | repair buffers.                        |                                |
+|        | reach the core only through that gap.      |            |                                        |                                |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 | N1     | The full 3.0 ns insertion delay counted    | none       | Not accepted. Budgets count from the   | sign-off sdc and clocks checks |
 |        | into the 3.1 ns east output budget gives a |            | mean clock arrival, so the insertion   | (clocks pass with 0.126 ns of  |

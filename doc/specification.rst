@@ -760,11 +760,12 @@ markers on the three seams (layout run G). The router sees only the LEF views,
 which hide both shapes. The stack is therefore 1,561.58 um tall. It is
 centred in the column, which leaves about 77 um of rows above and below it.
 
-The rows above the stack are blocked for cells. They reach the rest of the
-core only through the gap beside gain memory 0, and lane logic placed there
-made that gap the most congested area of the die (layout run A). The rows
-below the stack stay open, because the control-point list leaves a wider way
-out there. The channel and keep-out sizes are given in the following table.
+The rows above and below the stack are blocked for cells. The rows above
+reach the rest of the core only through the gap beside gain memory 0, and
+lane logic placed there made that gap the most congested area of the die
+(layout run A). The rows below reach it only through the gap beside the
+control-point list, where the global route overflowed by 79 tracks once the
+die became 1.5 : 1 (layout run J). The channel and keep-out sizes are given in the following table.
 
 ============================== ========= ======================================
 Item                           Size      Use
@@ -778,7 +779,8 @@ macro gap                      40 um     between the grid column and the
 macro halo                     5 um      no cells, around each macro
 channel blockage               25%       partial placement blockage over the
                                          grid channels and the macro gaps
-rows above the grid stack      100%      hard placement blockage
+rows above and below the       100%      hard placement blockage
+grid stack
 ============================== ========= ======================================
 
 The partial blockages guide global placement only and are removed once

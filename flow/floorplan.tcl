@@ -161,10 +161,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 set column_x1 [expr {$core_x0 + $grid_width}]
 
-# The rows above the grid stack reach the rest of the core only through the
-# gap beside the first gain memory, where lane logic placed there overflowed
-# the global routes, so they take no cells.
+# The rows above and below the grid stack reach the rest of the core only
+# through the gaps beside the first gain memory and the control-point list.
+# Logic placed there overflowed the global routes at those gaps, so they take
+# no cells.
 add_blockage $core_x0 $high_y $column_x1 $core_y1
+add_blockage $core_x0 $core_y0 $column_x1 $stack_y
 
 # Gain memories on the north edge, pins facing down
 set gain_x [snap [expr {$column_x1 + $macro_gap}] $site_width]
