@@ -55,5 +55,8 @@ placement, which had put lane logic into the channels and missed by 3.07 ns.
 4. Not Checked
 ==============
 
-No clock tree, hold or fast-corner timing at this stage. Scan chains are
-not yet stitched.
+No clock tree, hold or fast-corner timing at this stage, and no global
+route, so these runs have no hold paths and no overflow to list. Scan
+chains are not yet stitched. The placements' path reports were not kept,
+so the paths above are described by kind and not listed with their
+startpoints, endpoints and slack.

@@ -84,7 +84,44 @@ I     +0.292       +0.077      8          0        131216 slack, electrical, clo
 DRC in run I ran the kit's deck with the extra rules (2,947 s) and LVS took
 675 s. The standard-cell area of run I is 1.977 mm2 at 67.0% utilization.
 
-4. Not Checked
+4. Worst Paths and Overflow of Run I
+====================================
+
+The path reports of run I were not kept, so commit 661e7b9 was laid out
+again from a clean worktree and its ``slack`` check run alone. The rerun
+gave the same slack to the picosecond (+0.292 ns setup, +0.077 ns hold).
+The tables below are the output of ``scripts/layout_record.py --rst`` on
+its reports. The five worst setup paths at the slow corner in ``func`` are
+the following.
+
+========= ================================================================= =======================================
+Slack ns  Startpoint                                                        Endpoint
+========= ================================================================= =======================================
++0.292    ``u_tracker.newton.reciprocal_unit.stage_quotient[3][1]$_DFF_P_`` ``u_tracker.newton.step_r[13]$_DFF_P_``
++0.295    ``u_tracker.newton.reciprocal_unit.stage_quotient[3][1]$_DFF_P_`` ``u_tracker.newton.step_r[12]$_DFF_P_``
++0.300    ``u_west_skid.output_data[17]$_DFFE_PP_``                         ``u_packet.configuration_open$_DFF_P_``
++0.308    ``u_tracker.newton.reciprocal_unit.stage_quotient[3][1]$_DFF_P_`` ``u_tracker.newton.step_r[11]$_DFF_P_``
++0.315    ``u_tracker.newton.reciprocal_unit.stage_quotient[3][1]$_DFF_P_`` ``u_tracker.newton.step_r[9]$_DFF_P_``
+========= ================================================================= =======================================
+
+The five worst hold paths at the fast corner in ``func`` are the following.
+
+========= ================================================ ================================================================
+Slack ns  Startpoint                                       Endpoint
+========= ================================================ ================================================================
++0.077    ``u_error.error_register[12][18]$_DFFE_PP_``     ``u_controller.reference_fifo[10][15]$_DFFE_PP_``
++0.080    ``g_lane[1].u_lane.weights.u_cube[4]$_DFFE_PP_`` ``g_lane[0].u_lane.products[3].multiply.result_sum[48]$_DFF_P_``
++0.082    ``west_tdata[9]``                                ``u_west_skid.skid_data[9]$_DFFE_PP_``
++0.083    ``west_tdata[7]``                                ``u_west_skid.skid_data[7]$_DFFE_PP_``
++0.084    ``result_psi_zz[23]$_DFFE_PP_``                  ``g_lane[1].u_lane.sample[509]$_DFFE_PP_``
+========= ================================================ ================================================================
+
+The global route overflowed by 4 tracks before repair and 8 after, in
+single tiles at the mouths of the gaps south and north of the grid column
+(x 800 to 850 um, y 79 um and 1,390 um) and at the west edge beside grid
+pair 0 (y about 300 um). The router finished with no DRC markers.
+
+5. Not Checked
 ==============
 
 Power, IR drop, equivalence of the routed netlist, structure and crossings

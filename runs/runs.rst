@@ -24,8 +24,11 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 4   0441e41    placement   2          -0.082  -0.653   n/a   n/a      n/a   1.87       02_first_placement.rst
 5   661e7b9    GDS (A-I)   2          +0.292  0        +.077 8        0     1.98       03_first_route.rst
 6   661e7b9    sign-off    2          +0.292  0        +.077 8        0     1.98       04_whole_signoff.rst
+7   ae3179e    mutants     2          n/a     n/a      n/a   n/a      n/a   n/a        05_mutant_survivors.rst
+8   31eff37    GDS (J)     2          +0.177  0        +.074 79       0     1.97       06_die_outline.rst
+9   dede353    GDS (K)     2          +0.483  0        +.085 3        0     1.97       06_die_outline.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
-Run 5 gives the sign-off's slack on extracted parasitics, setup at the slow
-corner and hold at the fast one, and the router's DRC count. Areas are
+Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at
+the slow corner and hold at the fast one, and the router's DRC count. Areas are
 standard-cell areas. The eleven macros add 0.98 mm2 in every run.
