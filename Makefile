@@ -604,14 +604,27 @@ signoff-layout: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
 	    --out $(SIGNOFF_OUT)/layout
 
-# Every check, on the full rebuild
+# Every check, on the full rebuild; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-all: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/morecambe_ice
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/morecambe_ice
 
 OWN_CHECKS := floorplan-check newton-bound four-state clock-insertion scan-shift idle-power
 
-signoff: signoff-all
-	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; [ $$failed -eq 0 ]
+# The own checks run whatever the sign-off's verdict, and either failing
+# fails the target.
+signoff: $(BUILD)/6_final.gds
+	@status=0; $(MAKE) --no-print-directory signoff-all || status=1; \
+	failed=0; for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed failed"; [ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+# The release bars, with nothing open
+signoff-release: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
