@@ -278,21 +278,25 @@ clean-flow:
 # ----------------------------------------------------------------------------
 
 VIEWS        := build/views
+VIEWS_WORK   := build/views_work
 VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift
 
 VIEW_LIBERTY_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 VIEW_LIBERTY_typ  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                      $(foreach m,$(SRAMS),$(PLATFORM)/lib/$(m)_typ_1p20V_25C.lib)
 VIEW_LIBERTY_fast := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)
 
+VIEW_SDC_FILES    := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 VIEW_TIMING_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_POWER_FILES  := $(VIEWS)/$(TOP)_power_full_load.rpt $(VIEWS)/$(TOP)_power_idle.rpt
 VIEW_FILES        := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
-                     $(VIEWS)/$(TOP).sdc $(VIEW_TIMING_FILES)
+                     $(VIEW_SDC_FILES) $(VIEW_TIMING_FILES) $(VIEW_POWER_FILES)
 
 views: $(VIEW_FILES) scripts/check_views.tcl
-	$(call logged,views_check,env VIEW_LEF=$(VIEWS)/$(TOP).lef VIEW_LIBERTY='$(VIEW_TIMING_FILES)' \
-	    openroad -no_init -no_splash -exit scripts/check_views.tcl)
-	@grep -E '^(PASS|FAIL)' $(LOGS)/views_check.log
+	$(call logged,views_check,env VIEWS_DIR=$(VIEWS) VIEW_MODES='$(VIEW_MODES)' VIEW_CORNERS='$(VIEW_CORNERS)' \
+	    VIEW_CELL_LIBERTY=$(STDCELL_SLOW_LIB) openroad -no_init -no_splash -exit scripts/check_views.tcl)
+	@grep -E '^(PASS|FAIL)' $(VIEWS_WORK)/logs/views_check.log
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -303,24 +307,89 @@ $(VIEWS)/$(TOP).spef: $(BUILD)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP).sdc: $(SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	$(call logged,views,env VIEWS_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl)
 
-# The timing views leave out the input drivers, which the chip's own
-# constraints give. Each corner is written in a session of its own, because
-# with several corners loaded the fast view takes the slow clock-to-output.
-$(BUILD)/views_timing.sdc: $(SDC_FILE)
+# One SDC a mode, written from the routed layout with every value resolved
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) flow/views_sdc.tcl
+	@mkdir -p $(@D)
+	$(call logged,views_sdc_$*,env VIEW_MODE=$* VIEW_SDC=$@ VIEW_LIBERTY_slow='$(VIEW_LIBERTY_slow)' \
+	    VIEW_LIBERTY_typ='$(VIEW_LIBERTY_typ)' VIEW_LIBERTY_fast='$(VIEW_LIBERTY_fast)' \
+	    $(LAYOUT_RUN) flow/views_sdc.tcl)
+
+# The timing views model func and leave out the input drivers, which the
+# chip's own constraints give. Each corner is written in a session of its
+# own, because with several corners loaded the fast view takes the slow
+# clock-to-output.
+$(VIEWS_WORK)/timing_view.sdc: $(VIEWS)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(TOP).spef $(BUILD)/views_timing.sdc flow/timing_view.tcl
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(TOP).spef $(VIEWS_WORK)/timing_view.sdc flow/timing_view.tcl
 	@mkdir -p $(@D)
 	$(call logged,timing_view_$*,env VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_LIBERTY='$(VIEW_LIBERTY_$*)' \
-	    VIEW_SDC=$(BUILD)/views_timing.sdc VIEW_SPEF=$(VIEWS)/$(TOP).spef $(LAYOUT_RUN) flow/timing_view.tcl)
+	    VIEW_SDC=$(VIEWS_WORK)/timing_view.sdc VIEW_SPEF=$(VIEWS)/$(TOP).spef $(LAYOUT_RUN) flow/timing_view.tcl)
+
+# Power of the sustained workload on the routed netlist, in the windows
+# that the idle-power check takes
+VIEW_POWER       := $(VIEWS_WORK)/power
+VIEW_BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+VIEW_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+VIEW_PERIOD      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+VIEW_POWER_SCOPE := $(VIEW_BENCH_TOP).dut
+VIEW_CELL_MODELS := $(VIEWS_WORK)/cells/cells.v
+VIEW_GATE_MODELS := $(VIEW_CELL_MODELS) tb/cells/sg13g2_slgcp_1.v \
+                    $(foreach m,core_behavioral 256x64_c2 64x64_c2,\
+                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(m)_bm_bist.v)
+VIEW_POWER_TABLES := $(foreach window,busy idle,$(foreach corner,typ slow,$(VIEW_POWER)/$(window)_$(corner).tsv))
+
+$(VIEW_CELL_MODELS): $(STDCELL_SLOW_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+$(VIEW_POWER)/windows.txt: $(VIEWS)/$(TOP).v $(VIEW_GATE_MODELS) $(VIEW_BENCH_FILES) scripts/check_idle_power.py
+	@mkdir -p $(@D)
+	@printf '%s\n' $(VIEW_GATE_MODELS) $(VIEWS)/$(TOP).v $(VIEW_BENCH_FILES) > $(VIEW_POWER)/workload.f
+	@echo "workload run on $(VIEWS)/$(TOP).v > $(VIEW_POWER)/workload.log"
+	@$(call SIMULATE_NETLIST,$(VIEW_POWER)/workload.f,$(VIEW_BENCH_TOP),1) +test=workload \
+	    > $(VIEW_POWER)/workload.log 2>&1 || { tail -n 5 $(VIEW_POWER)/workload.log; exit 1; }
+	@python3 scripts/check_idle_power.py windows $(VIEW_POWER)/workload.log > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# The activity run stops at the window's end with a nonzero status.
+$(VIEW_POWER)/%.saif: $(VIEW_POWER)/windows.txt
+	@read busy_from busy_to idle_from idle_to < $<; \
+	if [ $* = busy ]; then from=$$busy_from; to=$$busy_to; else from=$$idle_from; to=$$idle_to; fi; \
+	echo "activity $* $$from to $$to ps > $@"; \
+	$(call SIMULATE_ACTIVITY,$(VIEW_POWER)/workload.f,$(VIEW_BENCH_TOP),1,$@,$(VIEW_POWER_SCOPE),$$from,$$to) \
+	    +test=workload > $(VIEW_POWER)/$*.log 2>&1 || true
+	@test -s $@ || { echo "no activity for the $* window, see $(VIEW_POWER)/$*.log"; exit 1; }
+
+# $(call view_power,WINDOW,CORNER)
+view_power = echo "power $(1) $(2) > $(VIEW_POWER)/$(1)_$(2).rpt"; \
+             env DEF_FILE=$(BUILD)/6_final.def SPEF_FILE=$(BUILD)/6_final.spef LIBERTY_FILES='$(VIEW_LIBERTY_$(2))' \
+                 SAIF_FILE=$(VIEW_POWER)/$(1).saif SAIF_SCOPE=$(subst .,/,$(VIEW_POWER_SCOPE)) \
+                 INSTANCE_FILE=$(VIEW_POWER)/$(1)_$(2).tsv $(LAYOUT_RUN) scripts/power_instances.tcl \
+                 > $(VIEW_POWER)/$(1)_$(2).rpt 2>&1 || { tail -n 5 $(VIEW_POWER)/$(1)_$(2).rpt; exit 1; }
+
+VIEW_POWER_INPUTS := $(BUILD)/6_final.def $(BUILD)/6_final.spef $(SDC_FILE) scripts/window_power.tcl \
+                     scripts/power_instances.tcl
+
+$(VIEW_POWER)/busy_%.tsv $(VIEW_POWER)/busy_%.rpt: $(VIEW_POWER)/busy.saif $(VIEW_POWER_INPUTS)
+	@$(call view_power,busy,$*)
+
+$(VIEW_POWER)/idle_%.tsv $(VIEW_POWER)/idle_%.rpt: $(VIEW_POWER)/idle.saif $(VIEW_POWER_INPUTS)
+	@$(call view_power,idle,$*)
+
+$(VIEW_POWER_FILES) &: $(VIEW_POWER_TABLES) $(BUILD)/6_final.odb scripts/power_views.py scripts/check_idle_power.py
+	@mkdir -p $(VIEWS)
+	python3 scripts/power_views.py $(VIEW_POWER) --views $(VIEWS) --top $(TOP) --netlist $(VIEWS)/$(TOP).v \
+	    --database $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef --period $(VIEW_PERIOD) \
+	    --commit $$(git rev-parse --short HEAD)
+
+# The views keep their logs beside their scratch files.
+$(VIEW_FILES) $(VIEWS_WORK)/timing_view.sdc views: private LOGS := $(VIEWS_WORK)/logs
 
 # Equivalence of the routed netlist, with scan held off
 EQUIV_ROUTED_DIR = $(realpath $(BUILD))/equivalence_routed

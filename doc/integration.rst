@@ -1,161 +1,306 @@
 .. ===========================================================================
-.. integration.rst : chip integration notes for Morecambe-ICE
+.. integration.rst : chip integration datasheet of Morecambe-ICE
 .. ===========================================================================
 
-=================================
-Morecambe-ICE Integration Notes
-=================================
+====================================
+Morecambe-ICE Integration Datasheet
+====================================
 
 1. Block
 ========
 
-Morecambe-ICE is a hardened, flat block of the tokamak shape-control ASIC,
-placed once per chip between the equilibrium-reconstruction block on its west
-side and the coil-command block across the die to its east. It runs on one
-160 MHz clock with a synchronous reset and contains eleven SRAM macros. Its
-function, floorplan and budgets are defined in the Morecambe-ICE Block
-Specification, and its ports, packets and ordering rules in the Morecambe-ICE
-Interface Datasheet. The outline and pin positions below are those of the
-routed layout (layout run I).
+Morecambe-ICE is a hardened, flat block of the tokamak shape-control ASIC in
+IHP SG13G2. It is placed once per chip, between the equilibrium-reconstruction
+block on its west side and the coil-command block across the die to its east.
+It runs on one 160 MHz clock with a synchronous reset and contains eleven SRAM
+macros. Its function is defined in the Morecambe-ICE Block Specification, and
+its ports, packets and ordering rules in the Morecambe-ICE Interface
+Datasheet.
 
-2. Views
-========
+The block is 2,630.88 x 1,753.92 um. Signals route on Metal2 to Metal5 inside
+it, its power grid uses Metal5 and TopMetal1, and TopMetal2 is left to the
+chip. The chip may route over the block on TopMetal2 only.
 
-Every view is built from the routed layout by ``make views`` into
-``build/views/``, and each file is named after the top module
-``morecambe_ice``. The views handed over are listed in the following table.
+Every figure in this datasheet was measured on layout run K (commit
+dede353), whose routed database ``build/flow/6_final.odb`` has an md5 sum
+beginning with 8aea2d10, by the runs listed in section 9. Positions and
+figures of a later layout are those of its own views.
 
-================================ ===============================================
-View                             Content
-================================ ===============================================
-GDS (``.gds``)                   full layout with the SRAM macros merged in
-abstract LEF (``.lef``)          outline, signal pins, the vertical TopMetal1
-                                 supply straps as pins, and obstructions over
-                                 the whole block on every routing layer in use
-Liberty (``_slow.lib``,          timing model of the block at the slow, typical
-``_typ.lib``, ``_fast.lib``)     and fast corners, one file a corner, in
-                                 ``func``
-netlist (``.v``)                 routed Verilog netlist with the scan chains
-                                 stitched, fill cells left out
-SPEF (``.spef``)                 parasitics of the routed layout
-SDC (``.sdc``)                   block constraints for ``func`` and ``shift``
-================================ ===============================================
-
-The extraction rules hold one process corner, so the one SPEF serves every
-corner. The SDC selects its mode from the Tcl or environment variable
-``MODE`` (``func`` or ``shift``). The Liberty views are written without the
-input drivers of the SDC, which the chip's own constraints give. The idle and
-full-load power reports come from the ``idle-power`` check on the layout
-netlist and are not part of ``build/views/``.
-
-3. Outline, Pins and Layers
-===========================
-
-The die is 2,615.04 x 1,761.48 um and the core 2,574.72 x 1,716.12 um.
-Signals route on Metal2 to Metal5 inside the block, the power grid uses Metal5
-and TopMetal1, and TopMetal2 is left to the chip, which may route over the
-block on TopMetal2 only. The pin sides and layers are given in the following
-table.
-
-========================= ====== ========= ====================================
-Pins                      Edge   Layer     Position
-========================= ====== ========= ====================================
-``west_*``                west   Metal3    two groups, at the two middle grid
-                                           channels
-``east_*``                east   Metal3    centred at mid-height
-``clk``                   south  Metal2    below the lanes, east of the
-                                           control-point list
-``rst_n``, ``scan_*``     south  Metal2    east of ``clk``
-VDD, VSS                  core   TopMetal1 vertical straps over the full
-                                           height
-========================= ====== ========= ====================================
-
-The west pins face the reconstruction block's output, so the west stream
-wires can stay short. The east stream crosses the die, which its larger port
-budget allows for.
-
-4. Power
-========
-
-The supply pins are the block's vertical TopMetal1 straps, one VDD and one
-VSS strap 2.2 um wide every 75.6 um over the full core height. The chip joins
-them from horizontal TopMetal2 straps with TopVia2 at each crossing and
-leaves them otherwise untouched. The block has one supply pair (VDD and
-VSS), and the macros' VDDARRAY! is joined to VDD inside the block.
-
-The block's static IR drop is signed off at 3% of the supply on each rail,
-measured from its TopMetal1 pins. In the chip this drop adds to the chip's
-own drop from the bumps to those pins, so the chip's IR-drop limit is shared
-between the two levels. The chip's power grid must hold its share at every
-TopMetal1 strap of the block so that the sum stays within the chip's limit.
-
-5. Clock and Reset
-==================
-
-``clk`` is the block's only clock, 160 MHz in ``func`` and 25 MHz in
-``shift``. The block's tree has an insertion delay of at most 3.0 ns at the
-slow corner (2.67 ns measured on layout run I), and the Liberty view gives
-the latency that the chip's tree must allow for. The block has no clock
-divider, multiplexer or crossing.
-
-``rst_n`` is synchronous to ``clk`` and active low. It must be asserted for at
-least 8 consecutive rising edges, and its assertion and release must meet the
-south input budget like any other input. The chip must synchronise its reset
-release to ``clk`` before the block pin, because the block has no reset
-synchronizer. While ``rst_n`` is low the block accepts no west beat and offers
-no east beat.
-
-6. Stream Partners
-==================
-
-The upstream source sends a one-beat NOP header with ``west_tlast`` as its
-first packet after its own reset and after every reset of this block. After a
-reset the block discards west beats up to the first ``west_tlast``, and the
-NOP ends that discard in place of a real packet. A reset of the block alone
-between two packets would otherwise lose the next packet without a flag. A
-source that is reset alone in the middle of a configuration write leaves that
-write partly done, with its NOP written as a data word and LENGTH_ERROR set,
-so the configuration must then be written again. A frame cut the same way is
-dropped with FRAME_ERROR.
-
-Flux frames have exactly 1,024 beats and may follow each other back to back.
-The specification's limit for a result packet is 900 cycles after its frame's
-last beat, with ``east_tready`` held high, and back-to-back frames are not
-stalled. A configuration packet is held while frames committed before it are
-still being evaluated, which the source sees as ``west_tready`` low.
-
-The coil-command block applies the requests of a result packet only after
-``east_tlast`` on beat 14 of a packet whose first beat carries the header code
-and kind 0, and only when the frame flags UPPER_CONVERGED and LOWER_CONVERGED
-that it requires are set. A packet cut by a reset ends without ``east_tlast``
-and is followed by the one-beat reset notice, so the receiver discards it. The
-sequence number in each result header shows a lost or repeated result.
-
-7. Port Timing
-==============
-
-Port budgets count from the mean clock arrival at the block's registers, not
-from the ``clk`` pin, so the block's insertion delay cancels. The block keeps
-its port registers within 300 ps of that mean. The external share of each
-port's period, the input driver and the output loads are given in the
-Interface Datasheet, section 9, and the chip's paths to and from the block's
-pins must fit in that share in both modes.
-
-8. Test
+2. Pins
 =======
 
-Every flop is on one of 16 scan chains, from ``scan_in[n]`` to
-``scan_out[n]``, with ``scan_en`` high for shift. Shift runs at up to 25 MHz
-on ``clk``. The clock gates pass the clock while ``scan_en`` is high, and no
-memory is written in shift. ``scan_en`` must be low in functional operation.
+Every port is registered at the block edge. Port budgets count from the mean
+clock arrival at the block's registers and not from the ``clk`` pin, so the
+block's insertion delay cancels out of them. A budget is the external share of
+the period. For an input it is the latest arrival at the pin after a chip
+register that is clocked at that mean arrival, and for an output it is the
+time that the chip's path from the pin takes to its register. Every minimum
+delay is 0 ns. An input must therefore not change before the mean arrival,
+and an output does not change before it. The block keeps its port registers
+within 300 ps of the mean.
 
-9. Not Provided
-===============
+The pins, their place and their budgets are given in the following table.
+Positions are in um along the edge, from the south-west corner.
+
+=========================== === ====== ======= ================== ========== ========== =========
+Pins                        Dir Edge   Layer   Position           func in    func out   shift
+=========================== === ====== ======= ================== ========== ========== =========
+``west_tvalid``,            in  west   Metal3  y 693.8 to 749.3   2.8 ns                10.0 ns
+``west_tdata[31:0]``
+``west_tready``             out west   Metal3  y 695.5                       2.8 ns     10.0 ns
+``west_tuser``,             in  west   Metal3  y 1,085.3 to       2.8 ns                10.0 ns
+``west_tlast``,                                1,140.7
+``west_tdata[63:32]``
+``east_tready``             in  east   Metal3  y 848.4            3.1 ns                10.0 ns
+``east_tdata``,             out east   Metal3  y 833.3 to 945.8              3.1 ns     10.0 ns
+``east_tvalid``,
+``east_tlast``,
+``east_tuser``
+``clk``                     in  south  Metal2  x 1,647.8          clock
+``scan_en``, ``rst_n``,     in  south  Metal2  x 1,664.6 to       2.8 ns                10.0 ns
+``scan_in[15:0]``                              1,872.0
+``scan_out[15:0]``          out south  Metal2  x 1,873.9 to                  3.1 ns     10.0 ns
+                                               1,902.7
+=========================== === ====== ======= ================== ========== ========== =========
+
+The two west groups face the two middle channels of the grid column, where
+the reconstruction block's output arrives. The east stream crosses the die,
+which its larger budget allows for. Inputs are constrained with a driver
+equal to ``sg13g2_buf_4``. Outputs are constrained with 10 fF on the west and
+south edges and 20 fF on the east edge.
+
+3. Clock
+========
+
+``clk`` is the block's only clock, 160 MHz in ``func`` and 25 MHz in
+``shift``, and it enters on the south edge below the lanes. The block has no
+clock divider, multiplexer or crossing. Its tree taps the macro clock pins
+and the coarse clock gates ahead of the registers, so the earliest sinks are
+these and not registers.
+
+The clock arrival from the ``clk`` pin is given in the following table. The
+first three columns are measured with the 5% derates on the routed database
+and its SPEF, each register counted midway between its early and late
+arrival. The last two are the clock tree arcs of the Liberty views.
+
+======== ============== ============== ============ ============ ============
+Corner   Mean register  Earliest sink  Latest sink  Liberty min  Liberty max
+======== ============== ============== ============ ============ ============
+slow     1.981 ns       1.081 ns       2.270 ns     0.980 ns     2.004 ns
+typical  1.282 ns       0.711 ns       1.463 ns     0.651 ns     1.296 ns
+fast     0.880 ns       0.493 ns       1.017 ns     0.462 ns     0.912 ns
+======== ============== ============== ============ ============ ============
+
+The insertion delay to every sink is at most 2.270 ns at the slow corner,
+within the block's limit of 3.0 ns. The chip's tree must take the mean
+register arrival as the insertion delay of the block's ``clk`` pin, and so
+deliver ``clk`` to the pin that much ahead of the chip's own registers. The
+port budgets of section 2 then hold as stated. The Liberty views give the
+same figure to a tree builder that reads clock tree arcs, within 32 ps at
+every corner. The Liberty figures are those at the smallest input slew of the
+arcs' tables.
+
+4. Reset and Stream Partners
+============================
+
+``rst_n`` is synchronous to ``clk`` and active low. It must be low for at
+least 8 consecutive rising edges of ``clk``, and its assertion and release
+meet the south input budget like any other input. The chip synchronises the
+release to ``clk`` before the block pin, because the block has no reset
+synchroniser. From the first edge at which ``rst_n`` is sampled low up to the
+first edge at which it is sampled high, ``west_tready`` and ``east_tvalid``
+are low.
+
+After every reset the first east packet is a one-beat reset notice with
+``east_tuser`` = 1 and ``east_tlast`` = 1. Its data are 0xA5C3 in bits 63:48,
+kind 2 in bits 47:44 and zero elsewhere. A result packet cut by the reset ends
+without ``east_tlast``, and the coil-command block discards a packet that the
+notice interrupts. It applies the requests of a result packet only after
+``east_tlast`` on beat 14 of a packet whose first beat carries the header code
+and kind 0.
+
+After every reset the block discards west beats up to and including the first
+beat with ``west_tlast``. The upstream source therefore sends one flush packet
+as its first packet after its own reset and after every reset of this block.
+The flush packet is a single NOP header (0xA5C3 in bits 63:48, operation 0 in
+bits 47:44) with ``west_tuser`` = 1 and ``west_tlast`` = 1, and the discard
+takes it in place of a real packet. A NOP that arrives with no discard pending
+has no effect. A source that is inside a packet when the block is reset
+finishes that packet first.
+
+5. Test
+=======
+
+Every flop is a scan flop on one of 16 chains. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and ``scan_en`` high selects shift. Shift
+runs at up to 25 MHz on ``clk``. The clock gates pass the clock while
+``scan_en`` is high, and no memory is written in shift. ``scan_en`` must be
+low in functional operation.
+
+The chains of layout run K are given in the following table, from the flow's
+chain list.
+
+================================ ===================== ==========
+Chains                           Ports                 Flops each
+================================ ===================== ==========
+0, 5 and 10                      ``scan_in[n]`` to     810
+                                 ``scan_out[n]``
+1 to 4, 6 to 9 and 11 to 15      ``scan_in[n]`` to     811
+                                 ``scan_out[n]``
+================================ ===================== ==========
+
+The 16 chains hold 12,973 flops. Every chain starts and ends on a flop
+clocked by the rising edge of ``clk``.
+
+6. Supplies and IR Drop
+=======================
+
+The block has one supply pair, VDD and VSS, and the macros' VDDARRAY! is
+joined to VDD inside it. The supply pins are vertical TopMetal1 straps over
+the full core height. Each net has 34 straps 2.2 um wide at a pitch of
+75.6 um, and the two nets alternate. The LEF also carries four short VSS
+pieces on TopMetal1 near the macros, which the block's grid already joins to
+the rest of VSS, so the chip need not reach them.
+
+The chip straps the block with horizontal TopMetal2 across its whole width,
+crossing every TopMetal1 strap of both nets and joined to it by TopVia2 at
+each crossing. The straps run over the full height of the block at the pitch
+that the chip's own drop analysis sets, and signal wires on TopMetal2 over the
+block keep clear of them.
+
+The block's static IR drop at the sign-off's workload power (50.5 mW, typical
+corner) is 0.08% of the supply on VDD (0.97 mV) and 0.17% on VSS (2.03 mV).
+It is measured with each net fed along the full length of its TopMetal1
+straps, which stands for a dense TopMetal2 crossing, so it is the block's own
+share of the drop. The block's limit is 3% on each rail. In the chip the two
+drops add, so the chip's grid from its bumps to the block's TopMetal1 pins may
+take up to 2.92% on VDD and 2.83% on VSS where the chip's limit is also 3%.
+Any drop along the TopMetal1 straps between sparser TopMetal2 crossings counts
+in the chip's share.
+
+The drop inside each macro's own supply stripes is not modelled, because
+the kit's LEF of the macro shows only its pins, and the macro's current is
+placed on those pins. The macros' share of the power comes from the kit's
+Liberty views. The figures in the following table therefore rest on the
+SRAMs' abstract views and are estimates.
+
+================================= ============================================
+Figure                            Rests on
+================================= ============================================
+IR drop (this section)            the macros' LEF pins and Liberty power
+Macro power (section 7)           the kit's Liberty power tables of the SRAMs
+================================= ============================================
+
+7. Power
+========
+
+The power reports come from the sustained workload of the testbench
+(``+test=workload``, seven back-to-back frames and then 3,000 idle cycles)
+run on the routed netlist, with the extracted parasitics of the same layout.
+The full-load window spans the seven frames (7,852 cycles) and the idle
+window the idle stretch. The power of each window is given in the following
+table in mW.
+
+=========== ========= ============== ========== ============== ======== ===============
+Window      Corner    Clock network  Registers  Combinational  Macros   Standard cells
+=========== ========= ============== ========== ============== ======== ===============
+full load   typical   19.376         17.776     21.139         4.707    58.291
+full load   slow      15.087         15.133     16.703         3.728    46.924
+idle        typical   6.285          1.068      0.014          0.002    7.367
+idle        slow      4.882          0.884      0.063          0.013    5.829
+=========== ========= ============== ========== ============== ======== ===============
+
+Idle standard-cell power is 12.6% of the full-load figure at the typical
+corner and 12.4% at the slow corner, against a limit of 15%. The clock network
+takes 6.29 of the 7.37 mW in idle at the typical corner. Of that, 4.37 mW is
+the ungated tree from ``clk`` to the clock gates (188 buffers), 1.27 mW the
+clock gates whose clock input runs (485 of 1,683, of which 29 are open), and
+0.65 mW the buffers behind open gates. In idle 307 registers see a clock,
+which are the west skid buffer, the packet unit, the evaluation controller,
+the grid buffer's read staging, the scheduler and the top-level control. The
+open gates are the write gate of grid copy 0 and 28 fine gates. The reports
+list the units and the cells and nets of highest power.
+
+8. Hand-off Files
+=================
+
+``make views`` builds every view from the routed layout into ``build/views/``
+and checks them, and each file is named after the top module
+``morecambe_ice``. The files, their source and their limits are given in the
+following table.
+
+============================== ================================== ==================================
+File                           Made from                          Limits
+============================== ================================== ==================================
+``.gds``                       the flow's GDS merge of the        none known
+                               routed layout with the kit's
+                               cell and SRAM layouts
+``.lef``                       abstract of the routed layout      every layer from Metal1 to
+                                                                  TopMetal1 is obstructed over
+                                                                  the whole block
+``.v``                         netlist of the routed layout       flat, scan stitched, no supply
+                               without fill cells                 connections
+``.spef``                      the flow's extraction of the       one extraction with nominal RC,
+                               routed layout                      which serves every corner
+``_func.sdc``, ``_shift.sdc``  the block's constraints read in    the budgets name a register
+                               each mode on the routed layout     clock pin as their reference,
+                               at all three corners, written      so they apply to the netlist
+                               with every value resolved          with its SPEF
+``_slow.lib``, ``_typ.lib``,   a timing model of the routed       ``func`` only, the nominal RC
+``_fast.lib``                  layout, one corner a session,      at every corner, no power
+                               from the ``func`` SDC without      data
+                               its input drivers
+``_power_full_load.rpt``,      the workload on the netlist with   glitches are not counted, the
+``_power_idle.rpt``            the SPEF, at the typical and slow  SRAM power is the kit's
+                               corners                            Liberty figure
+============================== ================================== ==================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C for the cells and -55 C for the SRAMs).
+
+The Liberty views model ``func``, with ``scan_en`` held low, so ``scan_en``
+has no timing arc in them. They carry the arcs of ``scan_in`` and
+``scan_out``, which are the same in both modes. Shift mode relies instead on
+``_shift.sdc`` with the netlist and its SPEF in the chip's flat timing, where
+the 40 ns period leaves 10 ns budgets on every port, and on the block's own
+sign-off of ``shift`` at the slow and fast corners. The chip times
+``scan_en`` in the same way.
+
+The SDC reference register was chosen nearest the mean clock arrival at all
+three corners together. The Liberty views leave out the input drivers, which
+the chip's own constraints give, because the timing model would otherwise
+count the driver into every arc.
+
+9. Runs
+=======
+
+The runs behind the figures of this datasheet are listed in the following
+table. Each read the database of layout run K.
+
+================================== ==============================================
+Run                                Result
+================================== ==============================================
+``make views``                     every view written and checked, 3 min 14 s
+``idle-power`` check               idle 7.367 mW against 58.291 mW at typical,
+                                   12.64%, pass
+sign-off ``ir``                    0.08% VDD, 0.17% VSS at 50.5 mW, pass,
+                                   7 min 56 s
+================================== ==============================================
+
+The following were not run on the views: flat timing of a chip with the
+netlist and SPEF, a comparison of the Liberty views against flat timing, a
+TopMetal2 grid at a chip joining the LEF's supply pins, DRC and LVS of the
+merged GDS of layout run K, electromigration, and IR drop with the chip's own
+bumps. The extraction has one RC corner, so the sign-off's own extraction at
+the RC corners is not part of the hand-off.
+
+10. Not Provided
+================
 
 The block does not provide the following:
 
 - clock generation, division or a second clock,
-- a reset synchronizer,
+- a reset synchroniser,
 - memory built-in self-test (the macros' BIST ports are tied off) or memory
   repair,
 - parity or error correction on the memories, which are not initialised by

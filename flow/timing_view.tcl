@@ -10,9 +10,8 @@ foreach lib $::env(VIEW_LIBERTY) {
     read_liberty $lib
 }
 
-# The constraints take the built tree's propagated latencies.
-set ::clock_tree_built 1
-set ::env(MODE) func
+# The resolved func constraints without their input drivers, which
+# write_timing_model would count into every arc
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
