@@ -703,7 +703,7 @@ signoff-early: $(BUILD)/3_place.def
 # ----------------------------------------------------------------------------
 
 CI_STEPS := model-test unit-tests contracts survivor-proofs signoff-function gds equivalence signoff-early floorplan-check \
-            signoff-layout equivalence-routed newton-bound four-state clock-insertion scan-shift
+            signoff-layout views equivalence-routed newton-bound four-state clock-insertion scan-shift
 
 ci:
 	@passed=0; failed=0; failures=""; \
