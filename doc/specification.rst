@@ -497,8 +497,8 @@ the lower one at most, over ten searches of eight iterations.
 ``clk`` is the only clock. It enters on the south edge below the lanes, and
 registers and macros use its rising edge. The insertion delay from the ``clk``
 pin to every sink, macro clock pins and clock gates included, is at most 3.0
-ns at the slow corner. The clock-insertion check measured 2.67 ns over 14,667
-sinks on layout run I. The macro clock pins are tapped ahead of the logic to
+ns at the slow corner. The clock-insertion check measured 2.27 ns over 14,667
+sinks on layout run K. The macro clock pins are tapped ahead of the logic to
 give the read path its skew (section 7).
 
 Clock gating has two levels. Coarse gates (``sg13g2_slgcp_1`` in a wrapper)
@@ -516,13 +516,15 @@ The reset therefore sets the enables of all coarse gates, and the fine gates
 include the reset term in their enable.
 
 In idle only the trunk up to the coarse gates, the west skid buffer, the
-packet unit, the top-level control and the write path of the grid copy that
-the next frame will take are clocked. Idle standard-cell power
+packet unit, the evaluation controller and top-level control, the grid read
+staging, the stencil scheduler's control and the write path of the grid
+copy that the next frame will take are clocked (307 registers on layout
+run K). Idle standard-cell power
 is at most 15% of that under the sustained workload. Both figures are the
 block's power less that of the macros, over the idle stretch and over the
-back-to-back frames of the workload run. On layout run I the idle-power
-check measured 8.32 mW idle against 60.02 mW busy at the typical corner
-(13.9%), of which the clock network took most of the idle figure.
+back-to-back frames of the workload run. On layout run K the idle-power
+check measured 7.37 mW idle against 58.29 mW busy at the typical corner
+(12.6%), of which the clock network took 6.29 mW.
 
 6.2 Reset
 ---------
@@ -563,7 +565,7 @@ equal flop count, one a chain, and each chain runs east and west along an
 even number of 40 um stripes of its band, so that both ends lie on the east
 side near the scan pins. Chains that ran north and south crossed the grid
 column, where only Metal5 is free over the macros (layout run A). The
-scan-shift check on layout run I shifted 12,973 flops through chains of 810
+scan-shift check on layout run K shifted 12,973 flops through chains of 810
 or 811 flops. ``scan_en`` reaches the flops through a dedicated buffer tree.
 With one clock and one edge no lockup latch is needed. Shift runs at 25 MHz,
 and hold in shift is repaired at the fast corner as in functional mode. The
@@ -672,8 +674,8 @@ maximum slew                 0.6 ns    the library allows 2.5 ns, which left
                                        with 0.75 ns edges (layout run H)
 ============================ ========= =========================================
 
-With these margins, sign-off on layout run I gave +0.292 ns of setup slack in
-``func`` at the slow corner and +0.077 ns of hold slack at the fast corner.
+With these margins, sign-off on layout run K gave +0.483 ns of setup slack in
+``func`` at the slow corner and +0.085 ns of hold slack at the fast corner.
 
 9. Floorplan
 ============
@@ -707,8 +709,8 @@ core                                2,590.56 x 1,708.56 um, 4.426 mm2,
 =================================== ===========================================
 
 The die area is held to at most 4,650,000 um2 by the sign-off's limits.
-Repair and clock buffers raise the cell area after placement. Layout run I
-ends with 1.977 mm2 of cells, or about 67% utilization.
+Repair and clock buffers raise the cell area after placement. Layout run K
+ends with 1.970 mm2 of cells, or 66.7% utilization.
 
 9.2 Regions
 -----------
@@ -853,8 +855,8 @@ macros have Metal5 straps 1.8 um wide every 20 um. A Metal1 rail segment
 between two straps of one net then serves about 290 um2 of cells. At an
 assumed 40 mW per mm2 (estimate) it carries about 10 uA and drops less than
 0.1 mV, so the drop inside the block is expected far below the limit. The
-sign-off's ir check on layout run I, fed over the full length of the
-TopMetal1 straps, gave 0.08% on VDD and 0.13% on VSS. That feed stands for
+sign-off's ir check on layout run K, fed over the full length of the
+TopMetal1 straps, gave 0.08% on VDD and 0.17% on VSS. That feed stands for
 the chip's TopMetal2 crossings, so the figure is the block's own share of
 the drop.
 
