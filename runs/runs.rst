@@ -27,6 +27,8 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 7   ae3179e    mutants     2          n/a     n/a      n/a   n/a      n/a   n/a        05_mutant_survivors.rst
 8   31eff37    GDS (J)     2          +0.177  0        +.074 79       0     1.97       06_die_outline.rst
 9   dede353    GDS (K)     2          +0.483  0        +.085 3        0     1.97       06_die_outline.rst
+10  bfd7298    sign-off    2          +0.483  0        +.085 3        0     1.97       07_signoff_release.rst
+11  30350fb    release     2          +0.483  0        +.085 3        0     1.97       07_signoff_release.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at
