@@ -194,7 +194,9 @@ Bit   Name                  Set when
 4     CLAMPED               a point of this evaluation lay beyond the grid
 5     ERROR_SATURATED       a control-point error saturated at 24 bits
 6     REQUEST_SATURATED     an accumulator add or a request saturated
-7     reserved              0
+7     NEW_CONFIGURATION     this is the first result after a reset, or the
+                            first whose frame followed a configuration
+                            write (section 8.7)
 ===== ===================== ====================================================
 
 A receiver applies the requests of a packet only after it has received
@@ -401,6 +403,43 @@ first packet, which is then discarded in place of a real packet. A source
 that was inside a packet when the block was reset finishes that packet first. A beat transferred at the edge at which ``rst_n``
 is first sampled low is discarded with the packet that it belongs to.
 
+8.7 New configuration flag
+--------------------------
+
+Frame flag NEW_CONFIGURATION tells the receiver which result first used new
+gains, control points, windows, tolerances or settings. It is 1 in the result
+packet of the first frame whose last beat follows, on the west stream, the
+last beat of a configuration packet that wrote at least one word. A word
+counts when it is written to a gain memory, to the control-point list or to
+a register other than STATUS. The flag is also 1 in the first result after
+every reset, and 0 in every other result.
+
+The cases are listed in the following table.
+
+====================================================== =====================
+West stream before the frame                           NEW_CONFIGURATION
+====================================================== =====================
+WRITE of one or more gain, control-point or register   1
+words (STATUS excepted)
+WRITE of STATUS alone                                  0
+WRITE cut short by LENGTH_ERROR after one or more      1
+data beats
+WRITE header with ``west_tlast`` (LENGTH_ERROR on the  0
+header, no word written)
+READ, NOP, or a header refused for HEADER_ERROR        0
+several writing packets before one frame               1 in that frame's
+                                                       result only
+a writing packet, then a frame dropped for its length  1 in the next frame
+                                                       that gives a result
+reset (section 8.6)                                    1 in the first result
+====================================================== =====================
+
+A WRITE that also writes STATUS counts when it writes any other word. A
+writing packet that arrives while one frame is evaluated and a second waits
+is held (section 8.3), so the flag goes to the first frame whose last beat
+follows that packet's last beat. The two earlier frames' results do not
+carry it.
+
 9. Timing at the Ports
 ======================
 
@@ -418,3 +457,16 @@ every port           shift  10.0 ns      10.0 ns
 
 Inputs are driven by a cell equal to ``sg13g2_buf_4``. Outputs drive 10 fF on
 the west and south edges and 20 fF on the east edge.
+
+10. Release History
+===================
+
+The changes between releases at the ports are given in the following table.
+
+======= ========================================================================
+Release Change
+======= ========================================================================
+1.0     first release
+1.1     result header bit 7 becomes frame flag NEW_CONFIGURATION (sections 4.2
+        and 8.7); it was reserved and 0 in release 1.0
+======= ========================================================================
