@@ -595,8 +595,10 @@ Read data therefore enters a capture flop in the wrapper with no logic in
 between, placed within a few tens of micrometres of the macro's pins. The
 macro inputs have over 4 ns of slack (estimate), so the macro clock pins may
 be tapped up to 1 ns ahead of the capture flops. The flow asks for a lead of
-0.8 ns, and the built tree leads the mean register arrival by 0.58 to 0.77 ns
-at the eleven macro clock pins at the slow corner (layout run I). This read
+0.8 ns, and the built tree leads the mean register arrival of 1.981 ns by
+0.61 to 0.79 ns at the eleven macro clock pins at the slow corner, and that
+of 0.880 ns by 0.30 to 0.34 ns at the fast corner (layout run K, the flow's
+clock report of the final stage). This read
 path is the tightest single path of the block and decides the macro
 placement.
 
