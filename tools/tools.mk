@@ -70,6 +70,7 @@ EQUIV_THREADS   ?= 4
 EQUIV_WALL_S    ?= 3600
 EQUIV_JOB        := tools/equivalence.yaml
 EQUIV_ROUTED_JOB := tools/equivalence_routed.yaml
+EQUIV_ECO_JOB    := tools/equivalence_eco.yaml
 EQUIV_RUN        = $(EQUIVALENCE_TOOL) --config
 
 # $(call EQUIV_REFERENCE,TOP,PARAMETERS,LIBERTY_FILES,OUTPUT,FINDINGS,SOURCES[,REMOVED_PORTS])
