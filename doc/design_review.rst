@@ -15,7 +15,9 @@ across ports and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R11 and N1 came from the first review, and cases (a)
 to (d) from a second review of the plan after its fixes. Rows L1 to L3 are
 the three changes to the floorplan that the layout runs forced, each with the
-run that showed the fault. Each finding is listed in the following table with
+run that showed the fault. Rows E1 to E4 come from a review of release 1.1's
+change, frame flag NEW_CONFIGURATION (Interface Datasheet, section 8.7),
+against its RTL patch. Each finding is listed in the following table with
 its failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -131,6 +133,30 @@ or run that covers it.
 |        | packet, a data beat that carries the       |            | first ``west_tlast`` after reset, and  |                                |
 |        | header code (a gain of 0xA5C3) passes the  |            | the source sends a one-beat NOP flush  |                                |
 |        | header check and starts a false write.     |            | first.                                 |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| E1     | A reset while a WRITE header and its first | medium     | Behaviour of 1.0, kept. Section 8.6    | ``+test=reset`` (release 1.1   |
+|        | data beat are held in the input register   |            | now says a WRITE cut by a reset may    | bench)                         |
+|        | (section 8.3) discards both, although both |            | have written any leading part of its   |                                |
+|        | were transferred, where section 8.6 spoke  |            | data, none included, and the source    |                                |
+|        | only of the remaining beats. A source that |            | writes it again in full.               |                                |
+|        | reads back the cut packet finds the first  |            |                                        |                                |
+|        | word unwritten.                            |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| E2     | The flag table of section 4.2 said the     | low        | The table refers to section 8.7 alone. | ``+test=new_configuration``,   |
+|        | first result whose frame followed a        |            |                                        | STATUS case                    |
+|        | configuration write, which includes a      |            |                                        |                                |
+|        | STATUS write that section 8.7 excludes.    |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| E3     | Section 8.7 opened with the first result   | low        | Section 8.7 states that every written  | ``+test=new_configuration``,   |
+|        | that used new values, but a written word   |            | word counts.                           | unused gain word and unchanged |
+|        | sets the flag when no evaluation reads it  |            |                                        | TOLERANCE                      |
+|        | or its value is unchanged.                 |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| E4     | One pending flag is correct only while no  | low        | An assertion in the evaluation         | every bench run on the release |
+|        | word is written during a filling,          |            | controller, seen to fail on a copy     | 1.1 RTL                        |
+|        | committed or evaluated frame, which the    |            | that lets a header pass during an      |                                |
+|        | hold rules of section 8.3 give but nothing |            | evaluation.                            |                                |
+|        | checked.                                   |            |                                        |                                |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 
 The tests named ``+test=NAME`` are runs of the self-checking testbench. The

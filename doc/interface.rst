@@ -194,9 +194,7 @@ Bit   Name                  Set when
 4     CLAMPED               a point of this evaluation lay beyond the grid
 5     ERROR_SATURATED       a control-point error saturated at 24 bits
 6     REQUEST_SATURATED     an accumulator add or a request saturated
-7     NEW_CONFIGURATION     this is the first result after a reset, or the
-                            first whose frame followed a configuration
-                            write (section 8.7)
+7     NEW_CONFIGURATION     see section 8.7
 ===== ===================== ====================================================
 
 A receiver applies the requests of a packet only after it has received
@@ -403,15 +401,23 @@ first packet, which is then discarded in place of a real packet. A source
 that was inside a packet when the block was reset finishes that packet first. A beat transferred at the edge at which ``rst_n``
 is first sampled low is discarded with the packet that it belongs to.
 
+A configuration header held in the input register (section 8.3) is discarded
+by a reset together with the data beat held behind it, although both were
+transferred. A WRITE cut by a reset may therefore have written any leading
+part of its data, none included, and the source writes a cut packet again in
+full.
+
 8.7 New configuration flag
 --------------------------
 
-Frame flag NEW_CONFIGURATION tells the receiver which result first used new
-gains, control points, windows, tolerances or settings. It is 1 in the result
-packet of the first frame whose last beat follows, on the west stream, the
-last beat of a configuration packet that wrote at least one word. A word
-counts when it is written to a gain memory, to the control-point list or to
-a register other than STATUS. The flag is also 1 in the first result after
+Frame flag NEW_CONFIGURATION marks the first result after any configuration
+write, so the receiver learns which result first used new gains, control
+points, windows, tolerances or settings. A written word counts whether or not
+an evaluation reads it and whether or not its value changed. It is 1 in the
+result packet of the first frame whose last beat follows, on the west stream,
+the last beat of a configuration packet that wrote at least one word. A word
+counts when it is written to a gain memory, to the control-point list or to a
+register other than STATUS. The flag is also 1 in the first result after
 every reset, and 0 in every other result.
 
 The cases are listed in the following table.
@@ -438,7 +444,8 @@ A WRITE that also writes STATUS counts when it writes any other word. A
 writing packet that arrives while one frame is evaluated and a second waits
 is held (section 8.3), so the flag goes to the first frame whose last beat
 follows that packet's last beat. The two earlier frames' results do not
-carry it.
+carry it for that packet, although an earlier write or a reset can set it on
+the first of them.
 
 9. Timing at the Ports
 ======================

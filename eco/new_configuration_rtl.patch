@@ -18,7 +18,7 @@ diff -ruN a/rtl/ice_evaluation_controller.sv b/rtl/ice_evaluation_controller.sv
    output logic [31:0]      result_upper_psi,
    output logic [31:0]      result_lower_psi,
  
-@@ -426,9 +427,24 @@
+@@ -426,9 +427,30 @@
      end
    end
  
@@ -36,6 +36,12 @@ diff -ruN a/rtl/ice_evaluation_controller.sv b/rtl/ice_evaluation_controller.sv
 +      new_configuration <= 1'b1;
 +    end
 +  end
++
++  // The flag rests on the packet unit holding every configuration word
++  // until no frame is filling, committed or evaluated.
++  assert property (@(posedge clk) disable iff (!reset_n)
++                   1'b1 |=> !configuration_write
++                            || ((phase == PHASE_IDLE) && (&copy_is_free)));
 +
 +  logic [7:0] frame_flags;
  
