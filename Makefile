@@ -63,6 +63,11 @@ REPORTS := $(BUILD)/reports
 export FLOW_DIR    := $(BUILD)
 export REPORTS_DIR := $(REPORTS)
 
+# Patched sources and layout of the release 1.1 ECO
+ECO_DIR    := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_BUILD  := $(ECO_DIR)/flow
+
 # Stage stamps hold the md5 sums of their inputs and are rewritten only when
 # a sum changes, so a fresh checkout of unchanged files rebuilds nothing.
 define write_digest
@@ -231,13 +236,16 @@ picture: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.tcl
 	$(call logged,picture,env QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -no_splash -exit flow/picture.tcl)
 
-# README picture of the routed block (macros, density, pins), committed with
-# this rule as its generator
-readme-picture: $(BUILD)/6_final.def flow/picture.py
+# README picture of the latest routed release (macros, density, pins),
+# committed with this rule as its generator
+readme-picture: $(ECO_BUILD)/6_final.def flow/picture.py
 	$(call logged,readme_picture,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout.png -rd width=1500)
 
-floorplan-check: $(BUILD)/3_place.def
-	$(call logged,floorplan_check,env DEF_FILE=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+FLOORPLAN_DEF ?= $(BUILD)/3_place.def
+FLOORPLAN_ENV ?=
+
+floorplan-check: $(FLOORPLAN_DEF)
+	$(call logged,floorplan_check,env DEF_FILE=$< $(FLOORPLAN_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 	@grep -E '^(PASS|FAIL)' $(LOGS)/floorplan_check.log
 
 # ----------------------------------------------------------------------------
@@ -277,6 +285,10 @@ clean-flow:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# The views are those of the latest release, 1.1, written from the ECO's
+# database and tested with its patched bench.
+VIEW_FLOW    := $(ECO_BUILD)
+VIEW_DESIGN  := $(ECO_SOURCE)/design.json
 VIEWS        := build/views
 VIEWS_WORK   := build/views_work
 VIEW_CORNERS := slow typ fast
@@ -298,23 +310,23 @@ views: $(VIEW_FILES) scripts/check_views.tcl
 	    VIEW_CELL_LIBERTY=$(STDCELL_SLOW_LIB) openroad -no_init -no_splash -exit scripts/check_views.tcl)
 	@grep -E '^(PASS|FAIL)' $(VIEWS_WORK)/logs/views_check.log
 
-$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(TOP).gds: $(VIEW_FLOW)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The extraction rules hold one process corner, so one SPEF serves all views.
-$(VIEWS)/$(TOP).spef: $(BUILD)/6_final.spef
+$(VIEWS)/$(TOP).spef: $(VIEW_FLOW)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(BUILD)/6_final.odb flow/views.tcl
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(VIEW_FLOW)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
-	$(call logged,views,env VIEWS_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl)
+	$(call logged,views,env FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) $(LAYOUT_RUN) flow/views.tcl)
 
 # One SDC a mode, written from the routed layout with every value resolved
-$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) flow/views_sdc.tcl
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_FLOW)/6_final.odb $(VIEW_FLOW)/6_final.spef $(SDC_FILE) flow/views_sdc.tcl
 	@mkdir -p $(@D)
-	$(call logged,views_sdc_$*,env VIEW_MODE=$* VIEW_SDC=$@ VIEW_LIBERTY_slow='$(VIEW_LIBERTY_slow)' \
+	$(call logged,views_sdc_$*,env FLOW_DIR=$(VIEW_FLOW) VIEW_MODE=$* VIEW_SDC=$@ VIEW_LIBERTY_slow='$(VIEW_LIBERTY_slow)' \
 	    VIEW_LIBERTY_typ='$(VIEW_LIBERTY_typ)' VIEW_LIBERTY_fast='$(VIEW_LIBERTY_fast)' \
 	    $(LAYOUT_RUN) flow/views_sdc.tcl)
 
@@ -326,17 +338,17 @@ $(VIEWS_WORK)/timing_view.sdc: $(VIEWS)/$(TOP)_func.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(TOP).spef $(VIEWS_WORK)/timing_view.sdc flow/timing_view.tcl
+$(VIEWS)/$(TOP)_%.lib: $(VIEW_FLOW)/6_final.odb $(VIEWS)/$(TOP).spef $(VIEWS_WORK)/timing_view.sdc flow/timing_view.tcl
 	@mkdir -p $(@D)
-	$(call logged,timing_view_$*,env VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_LIBERTY='$(VIEW_LIBERTY_$*)' \
+	$(call logged,timing_view_$*,env FLOW_DIR=$(VIEW_FLOW) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_LIBERTY='$(VIEW_LIBERTY_$*)' \
 	    VIEW_SDC=$(VIEWS_WORK)/timing_view.sdc VIEW_SPEF=$(VIEWS)/$(TOP).spef $(LAYOUT_RUN) flow/timing_view.tcl)
 
 # Power of the sustained workload on the routed netlist, in the windows
 # that the idle-power check takes
 VIEW_POWER       := $(VIEWS_WORK)/power
-VIEW_BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-VIEW_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-VIEW_PERIOD      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+VIEW_BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("$(VIEW_DESIGN)"))["bench"]["top"])')
+VIEW_BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(VIEW_DESIGN)"))["bench"]["files"]))')
+VIEW_PERIOD       = $(shell python3 -c 'import json; print(json.load(open("$(VIEW_DESIGN)"))["clocks"][0]["period_ns"])')
 VIEW_POWER_SCOPE := $(VIEW_BENCH_TOP).dut
 VIEW_CELL_MODELS := $(VIEWS_WORK)/cells/cells.v
 VIEW_GATE_MODELS := $(VIEW_CELL_MODELS) tb/cells/sg13g2_slgcp_1.v \
@@ -368,12 +380,12 @@ $(VIEW_POWER)/%.saif: $(VIEW_POWER)/windows.txt
 
 # $(call view_power,WINDOW,CORNER)
 view_power = echo "power $(1) $(2) > $(VIEW_POWER)/$(1)_$(2).rpt"; \
-             env DEF_FILE=$(BUILD)/6_final.def SPEF_FILE=$(BUILD)/6_final.spef LIBERTY_FILES='$(VIEW_LIBERTY_$(2))' \
+             env DEF_FILE=$(VIEW_FLOW)/6_final.def SPEF_FILE=$(VIEW_FLOW)/6_final.spef LIBERTY_FILES='$(VIEW_LIBERTY_$(2))' \
                  SAIF_FILE=$(VIEW_POWER)/$(1).saif SAIF_SCOPE=$(subst .,/,$(VIEW_POWER_SCOPE)) \
                  INSTANCE_FILE=$(VIEW_POWER)/$(1)_$(2).tsv $(LAYOUT_RUN) scripts/power_instances.tcl \
                  > $(VIEW_POWER)/$(1)_$(2).rpt 2>&1 || { tail -n 5 $(VIEW_POWER)/$(1)_$(2).rpt; exit 1; }
 
-VIEW_POWER_INPUTS := $(BUILD)/6_final.def $(BUILD)/6_final.spef $(SDC_FILE) scripts/window_power.tcl \
+VIEW_POWER_INPUTS := $(VIEW_FLOW)/6_final.def $(VIEW_FLOW)/6_final.spef $(SDC_FILE) scripts/window_power.tcl \
                      scripts/power_instances.tcl
 
 $(VIEW_POWER)/busy_%.tsv $(VIEW_POWER)/busy_%.rpt: $(VIEW_POWER)/busy.saif $(VIEW_POWER_INPUTS)
@@ -382,10 +394,10 @@ $(VIEW_POWER)/busy_%.tsv $(VIEW_POWER)/busy_%.rpt: $(VIEW_POWER)/busy.saif $(VIE
 $(VIEW_POWER)/idle_%.tsv $(VIEW_POWER)/idle_%.rpt: $(VIEW_POWER)/idle.saif $(VIEW_POWER_INPUTS)
 	@$(call view_power,idle,$*)
 
-$(VIEW_POWER_FILES) &: $(VIEW_POWER_TABLES) $(BUILD)/6_final.odb scripts/power_views.py scripts/check_idle_power.py
+$(VIEW_POWER_FILES) &: $(VIEW_POWER_TABLES) $(VIEW_FLOW)/6_final.odb scripts/power_views.py scripts/check_idle_power.py
 	@mkdir -p $(VIEWS)
 	python3 scripts/power_views.py $(VIEW_POWER) --views $(VIEWS) --top $(TOP) --netlist $(VIEWS)/$(TOP).v \
-	    --database $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef --period $(VIEW_PERIOD) \
+	    --database $(VIEW_FLOW)/6_final.odb --spef $(VIEW_FLOW)/6_final.spef --period $(VIEW_PERIOD) \
 	    --commit $$(git rev-parse --short HEAD)
 
 # The views keep their logs beside their scratch files.
@@ -412,7 +424,7 @@ equivalence-routed: $(BUILD)/6_final.odb $(EQUIV_ROUTED_JOB) flow/equivalence_ne
 # Own checks
 # ----------------------------------------------------------------------------
 
-MEASURE := build/measure
+MEASURE ?= build/measure
 
 .PHONY: newton-bound four-state random-start layout-netlist four-state-netlist clock-insertion idle-power \
         scan-shift
@@ -420,21 +432,23 @@ MEASURE := build/measure
 # Newton iteration interval with every search at eight updates
 NEWTON_LIMIT    ?= 40
 NEWTON_PLUSARGS ?=
+NEWTON_LIST     ?= tests/newton_bound/newton_bound_tb.f
 
 newton-bound:
 	@mkdir -p $(MEASURE)
 	@echo "newton bound > $(MEASURE)/newton_bound.log"
-	@status=0; $(call SIMULATE,tests/newton_bound/newton_bound_tb.f,newton_bound_tb,1) $(NEWTON_PLUSARGS) \
+	@status=0; $(call SIMULATE,$(NEWTON_LIST),newton_bound_tb,1) $(NEWTON_PLUSARGS) \
 	    > $(MEASURE)/newton_bound.log 2>&1 || status=$$?; \
 	python3 scripts/check_newton_bound.py $(MEASURE)/newton_bound.log --status $$status --limit $(NEWTON_LIMIT)
 
 # Outputs known after a minimum reset from an unknown state
 FOUR_STATE_PLUSARGS ?=
+FOUR_STATE_LIST     ?= tests/four_state/four_state_tb.f
 
 four-state:
 	@mkdir -p $(MEASURE)
 	@echo "four-state reset > $(MEASURE)/four_state.log"
-	@status=0; $(call SIMULATE,tests/four_state/four_state_tb.f,four_state_tb,1) $(FOUR_STATE_PLUSARGS) \
+	@status=0; $(call SIMULATE,$(FOUR_STATE_LIST),four_state_tb,1) $(FOUR_STATE_PLUSARGS) \
 	    > $(MEASURE)/four_state.log 2>&1 || status=$$?; \
 	python3 scripts/check_four_state.py $(MEASURE)/four_state.log --status $$status
 
@@ -544,7 +558,8 @@ POWER_LIB_DIR  := $(PLATFORM)/lib
 POWER_LIBS_typ := $(POWER_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(foreach m,$(SRAMS),$(POWER_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
 POWER_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
-BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+DESIGN_JSON    ?= design.json
+BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 idle-power: layout-netlist $(GATE_MODELS)
 	@mkdir -p $(POWER_DIR)
@@ -682,11 +697,16 @@ signoff-all: $(BUILD)/6_final.gds
 
 OWN_CHECKS := floorplan-check newton-bound four-state clock-insertion scan-shift idle-power
 
-# The own checks run whatever the sign-off's verdict, and either failing
-# fails the target.
+# Release 1.0 and its ECO, each with its own checks. The own checks run
+# whatever the sign-off's verdict, and any failure fails the target.
 signoff: $(BUILD)/6_final.gds
 	@status=0; $(MAKE) --no-print-directory signoff-all || status=1; \
 	failed=0; for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks of 1.0: $$failed failed"; \
+	$(MAKE) --no-print-directory signoff-all-eco || status=1; \
+	for check in $(ECO_OWN_CHECKS); do \
 	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks: $$failed failed"; [ $$status -eq 0 ] && [ $$failed -eq 0 ]
@@ -699,11 +719,159 @@ signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # ----------------------------------------------------------------------------
+# Sign-off and own checks of the release 1.1 ECO
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG := signoff/morecambe_ice_eco.toml
+ECO_LISTS          := $(ECO_DIR)/lists
+
+# The own checks read the ECO layout, the patched sources and their bench.
+ECO_CHECK_VARS = MEASURE=build/eco/measure LAYOUT_DEF=$(ECO_BUILD)/6_final.def \
+                 LAYOUT_SPEF=$(ECO_BUILD)/6_final.spef SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \
+                 FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def DESIGN_JSON=$(ECO_SOURCE)/design.json \
+                 NEWTON_LIST=$(ECO_LISTS)/newton_bound_tb.f FOUR_STATE_LIST=$(ECO_LISTS)/four_state_tb.f \
+                 FLOORPLAN_ENV='ROUTED_LAYOUT=1 ECO_SCAN_FLOPS=$(ECO_SCAN_FLOPS)' LOGS=build/eco/measure/logs
+
+# Registers that the ECO adds, from its cone report
+ECO_SCAN_FLOPS = $(shell awk '$$1 == "new_registers" {print $$2}' $(ECO_BUILD)/reports/eco_cones.txt 2>/dev/null)
+
+$(ECO_LISTS)/%.f: tests/*/%.f $(ECO_SOURCE)/design.json
+	@mkdir -p $(@D)
+	sed 's|^rtl/|$(ECO_SOURCE)/rtl/|' $(filter %/$*.f,$^) > $@
+
+.PHONY: eco-lists signoff-function-eco signoff-layout-eco signoff-all-eco signoff-release-eco
+
+eco-lists: $(ECO_LISTS)/newton_bound_tb.f $(ECO_LISTS)/four_state_tb.f
+
+# $(call eco_check,CHECK) runs an own check on the ECO
+eco_check = $(MAKE) --no-print-directory $(1) $(ECO_CHECK_VARS)
+
+ECO_OWN_CHECKS := $(addprefix eco-,$(OWN_CHECKS))
+
+.PHONY: $(ECO_OWN_CHECKS)
+
+$(ECO_OWN_CHECKS): eco-%: eco-lists
+	@$(call eco_check,$*)
+
+# Equivalence of the ECO's routed netlist with the patched RTL, with scan
+# held off. The netlist holds cones of both syntheses, so both hint sets go
+# in.
+EQUIV_ECO_DIR = $(realpath $(ECO_DIR))/equivalence
+
+.PHONY: equivalence-eco
+
+equivalence-eco: $(ECO_BUILD)/6_final.odb $(EQUIV_ECO_JOB) flow/equivalence_netlist.tcl
+	@rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/inputs $(ECO_BUILD)/logs
+	$(call logged,equivalence_eco_netlist,env FLOW_DIR=$(ECO_BUILD) NETLIST_FILE=$(EQUIV_ECO_DIR)/inputs/netlist.v \
+	    REMOVED_PORTS='$(SCAN_OUTPUTS)' $(LAYOUT_RUN) flow/equivalence_netlist.tcl)
+	@cp -r $(SYNTH_DIR)/hints $(EQUIV_ECO_DIR)/inputs/hints
+	@cp -r $(ECO_BUILD)/1_synth/hints $(EQUIV_ECO_DIR)/inputs/hints_eco
+	$(call logged,equivalence_eco_reference,$(call EQUIV_REFERENCE,$(TOP),$(if $(LANES),LANES=$(LANES)), \
+	    $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),$(EQUIV_ECO_DIR)/inputs/reference.v, \
+	    $(EQUIV_ECO_DIR)/inputs/findings.txt,$(ECO_RTL_FILES),$(SCAN_OUTPUTS)))
+	@sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	     -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	     $(EQUIV_ECO_JOB) > $(EQUIV_ECO_DIR)/job.yaml
+	$(call logged,equivalence_eco,(cd $(EQUIV_ECO_DIR) && $(EQUIV_RUN) job.yaml))
+
+equivalence-eco: private LOGS := $(ECO_BUILD)/logs
+
+signoff-function-eco: $(ECO_SOURCE)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
+
+signoff-layout-eco: $(ECO_BUILD)/6_final.gds
+	signoff run $(ECO_SIGNOFF_CONFIG) \
+	    --only frozen,placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
+	    --out $(SIGNOFF_OUT)/eco_layout
+
+signoff-all-eco: $(ECO_BUILD)/6_final.gds
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/morecambe_ice_eco
+
+signoff-release-eco: $(ECO_BUILD)/6_final.gds
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_eco
+
+# ----------------------------------------------------------------------------
+# Release 1.1: functional ECO on the routed 1.0 database
+# ----------------------------------------------------------------------------
+
+# The 1.0 sources stay as they are. The patches in eco/ are applied to a
+# copy, which is synthesized with the same script and then patched into the
+# routed 1.0 database.
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES   := $(shell find rtl model tb -type f 2>/dev/null) design.json
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_DIR)/source.digest: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	$(call write_digest,)
+
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.digest
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl model tb design.json $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "patch $$patch"; patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@find $(ECO_SOURCE) -name '*.orig' -delete
+
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))' 2>/dev/null)
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# Only the patched RTL's content reaches synthesis, so a bench or model patch
+# leaves the ECO layout as it is.
+$(ECO_DIR)/rtl.digest: $(ECO_SOURCE)/design.json FORCE
+	@md5sum $(ECO_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/1_synth.digest: $(ECO_DIR)/rtl.digest $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES) FORCE
+	$(call write_digest,LANES=$(LANES) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(ECO_RTL_FILES))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.digest
+	@rm -rf $(ECO_BUILD)/1_synth && mkdir -p $(ECO_BUILD)/1_synth
+	$(call logged,eco_1_synth,env RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_BUILD)/1_synth \
+	    SYNTH_NETLIST=$(ECO_BUILD)/1_synth.v $(SYNTH_RUN))
+	@cat $(ECO_BUILD)/1_synth/counts.txt
+
+# The changed registers' cones come from the 1.1 synthesis as a list, which
+# the layout script applies to the routed 1.0 database.
+ECO_CONES := $(ECO_BUILD)/eco_cones.txt
+ECO_FINAL := $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v \
+             $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/scan_chains.txt
+
+.PHONY: eco-layout
+
+eco-layout: $(ECO_BUILD)/6_final.gds
+
+$(ECO_CONES) $(ECO_FINAL) $(ECO_BUILD)/6_final.gds: private LOGS := $(ECO_BUILD)/logs
+$(ECO_CONES) $(ECO_FINAL) $(ECO_BUILD)/6_final.gds: private REPORTS := $(ECO_BUILD)/reports
+
+$(ECO_CONES): $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.v scripts/eco_cones.py $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+	$(call logged,eco_cones,python3 scripts/eco_cones.py --start $(BUILD)/6_final.v --changed $(ECO_BUILD)/1_synth.v \
+	    --liberty $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) --output $@ --report $(REPORTS)/eco_cones.txt)
+	@cat $(REPORTS)/eco_cones.txt
+
+$(ECO_BUILD)/6_final.digest: $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(ECO_CONES) $(FLOW_COMMON) \
+                             flow/functional_eco.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
+	$(call write_digest,$(ROUTE_RUN))
+
+$(ECO_FINAL) &: $(ECO_BUILD)/6_final.digest
+	$(call logged,6_final,env FLOW_DIR=$(ECO_BUILD) REPORTS_DIR=$(REPORTS) ECO_START_DB=$(BUILD)/6_final.odb \
+	    ECO_START_CHAINS=$(BUILD)/scan_chains.txt ECO_CONES=$(ECO_CONES) $(ROUTE_RUN) flow/functional_eco.tcl)
+	@cat $(REPORTS)/6_final_summary.txt
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/gds.py $(KIT_FILES) $(STDCELL_GDS) $(SRAM_GDS)
+	$(call logged,6_gds,klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP))
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 CI_STEPS := model-test unit-tests contracts survivor-proofs signoff-function gds equivalence signoff-early floorplan-check \
-            signoff-layout views equivalence-routed newton-bound four-state clock-insertion scan-shift
+            signoff-layout equivalence-routed newton-bound four-state clock-insertion scan-shift \
+            signoff-function-eco eco-layout equivalence-eco signoff-layout-eco views \
+            eco-floorplan-check eco-newton-bound eco-four-state eco-clock-insertion eco-scan-shift
 
 ci:
 	@passed=0; failed=0; failures=""; \
