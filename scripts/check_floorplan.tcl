@@ -216,8 +216,28 @@ foreach inst $macros {
         }
     }
 }
+# A routed layout no longer holds the placement blockages, so there the
+# channels are held to the blockages' density instead.
+set routed [expr {[info exists ::env(ROUTED_LAYOUT)] && $::env(ROUTED_LAYOUT)}]
 foreach channel $channels {
     lassign $channel y0 y1
+    if {$routed} {
+        set used 0.0
+        foreach cell $cells {
+            set cell_box [$cell getBBox]
+            set width  [expr {min([$cell_box xMax], $column_x1) - max([$cell_box xMin], [$core xMin])}]
+            set height [expr {min([$cell_box yMax], $y1) - max([$cell_box yMin], $y0)}]
+            if {$width > 0 && $height > 0} {
+                set used [expr {$used + double($width) * $height}]
+            }
+        }
+        set density [expr {100.0 * $used / (double($column_x1 - [$core xMin]) * ($y1 - $y0))}]
+        if {$density > $channel_density} {
+            lappend problems [format "channel at %.2f um is %.1f%% full, limit %.0f%%" \
+                [microns $y0] $density $channel_density]
+        }
+        continue
+    }
     set covered 0
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
@@ -374,8 +394,13 @@ verdict scan $problems "($flops scan flops, $held not yet stitched)"
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Flops added by an ECO join the nearest chain, so each may lengthen the
+# spread by one.
 set target_chains 16
 set length_spread 1
+if {[info exists ::env(ECO_SCAN_FLOPS)]} {
+    incr length_spread $::env(ECO_SCAN_FLOPS)
+}
 
 # Scan data pins and output ports that a net reaches through buffers and
 # inverters, each with the parity of the inverters on the way
