@@ -964,3 +964,35 @@ The RTL is frozen at commit 0441e41, the last change to ``rtl/``, after the
 first full pass to GDS and the whole sign-off run called for no RTL change.
 A later RTL change needs a reason from a report, a review or a failing test,
 and is made as an ECO with its own sign-off configuration.
+
+14. Release 1.1 ECO
+===================
+
+Release 1.1 adds result frame flag NEW_CONFIGURATION (Interface Datasheet,
+section 8.7) as a functional ECO on the routed database of release 1.0. The
+1.0 sources and layout scripts stay as they are, so that ``make`` still
+rebuilds the 1.0 database. The RTL, model, testbench and design description
+of 1.1 are patches in ``eco/``, which ``make`` applies to a copy in
+``build/eco/source``. The copy is synthesized with the same script.
+
+The RTL change adds three registers. A pending flag in the evaluation
+controller is set by reset and by every configuration word but a STATUS
+write, and is cleared when an evaluation finishes. Result flag 7 takes it at
+that point, and the output unit's header register takes result flag 7 in
+place of a constant 0. Because a configuration header is held until no frame
+is filling, committed or evaluated (Interface Datasheet, section 8.3), the
+next evaluation to finish is always the first whose frame followed the write,
+and one flag serves. An assertion holds that rule.
+
+The ECO script finds the new registers and the registers that read them
+through logic (bit 7 of the east skid buffer), copies their fan-in cones from
+the 1.1 netlist, removes the 1.0 logic that then drives nothing, and places
+the new cells next to their loads with every 1.0 cell held in place. The new
+scan flops join the nearest chain, and their clocks the nearest leaf of the
+same gated clock, so no clock tree cell is added or moved. Only the new logic
+is repaired, and only the touched nets are routed again. A chain may
+therefore hold up to one flop more than the even split for each flop that the
+ECO puts on it, and the floorplan check allows that spread. The sign-off
+configuration ``signoff/morecambe_ice_eco.toml`` holds the result to the 1.0
+pins, pin order, outline, placement and clock tree, with the removed cells and
+the new clock sinks excepted by name.
