@@ -346,9 +346,9 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEW_FLOW)/6_final.odb $(VIEWS)/$(TOP).spef $(VIEWS_WOR
 # Power of the sustained workload on the routed netlist, in the windows
 # that the idle-power check takes
 VIEW_POWER       := $(VIEWS_WORK)/power
-VIEW_BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("$(VIEW_DESIGN)"))["bench"]["top"])')
-VIEW_BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(VIEW_DESIGN)"))["bench"]["files"]))')
-VIEW_PERIOD       = $(shell python3 -c 'import json; print(json.load(open("$(VIEW_DESIGN)"))["clocks"][0]["period_ns"])')
+VIEW_BENCH_TOP    = $(shell python3 -c 'import json; print(json.load(open("$(VIEW_DESIGN)"))["bench"]["top"])' 2>/dev/null)
+VIEW_BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(VIEW_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
+VIEW_PERIOD       = $(shell python3 -c 'import json; print(json.load(open("$(VIEW_DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 VIEW_POWER_SCOPE := $(VIEW_BENCH_TOP).dut
 VIEW_CELL_MODELS := $(VIEWS_WORK)/cells/cells.v
 VIEW_GATE_MODELS := $(VIEW_CELL_MODELS) tb/cells/sg13g2_slgcp_1.v \
@@ -559,7 +559,7 @@ POWER_LIBS_typ := $(POWER_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(foreach m,$(SRAMS),$(POWER_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
 POWER_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 DESIGN_JSON    ?= design.json
-BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 
 idle-power: layout-netlist $(GATE_MODELS)
 	@mkdir -p $(POWER_DIR)
