@@ -75,7 +75,24 @@
    logic [11:0] sequence_count;
  
    // West packet parser, as the packet unit must see the stream
-@@ -98,6 +99,23 @@
+@@ -84,6 +85,16 @@
+   int           write_count;
+   int           write_index;
+ 
++  // A reset cuts an open WRITE. One whose header may be held behind an
++  // evaluation or an east packet stays open after its last beat, until the
++  // east stream has been idle for QUIET_CYCLES or a later beat is transferred.
++  localparam int QUIET_CYCLES = 16;
++
++  bit           write_open;
++  bit           write_maybe_held;
++  int           quiet_cycles;
++  int           words_forgotten;
++
+   // Expected east beats
+   typedef struct {
+     logic [63:0] data;
+@@ -98,6 +109,23 @@
    result_t        result_log [$];
    int             packets_expected;
  
@@ -99,8 +116,26 @@
    // ==========================================================================
    // Counters and figures
    // ==========================================================================
-@@ -286,7 +304,7 @@
-         fail($sformatf("bench evaluates a frame before control point %0d is written", index));
+@@ -270,7 +298,7 @@
+     for (int index = 0; index < count; index++) begin
+       word = memory_word(target, start + index, known);
+       if (!known)
+-        fail($sformatf("bench reads target %0d word %0d before writing it", target, start + index));
++        fail($sformatf("bench reads target %0d word %0d while it is unknown", target, start + index));
+       expect_beat(word, 1'b1, index == count - 1, KIND_READBACK, 0);
+     end
+   endtask
+@@ -279,14 +307,14 @@
+     result_t result;
+     for (int address = 0; address < 192; address++)
+       if (!known_gain0[address] || !known_gain1[address])
+-        fail($sformatf("bench evaluates a frame before gain word %0d is written", address));
++        fail($sformatf("bench evaluates a frame while gain word %0d is unknown", address));
+     for (int index = 0; index < CONTROL_POINTS; index++) begin
+       /* verilator unroll_disable */
+       if (!known_control[index])
+-        fail($sformatf("bench evaluates a frame before control point %0d is written", index));
++        fail($sformatf("bench evaluates a frame while control point %0d is unknown", index));
      end
      evaluate(frame_grid, shadow_gain0, shadow_gain1, shadow_control, shadow_registers(),
 -             seeds, sequence_count, status, result);
@@ -108,7 +143,7 @@
      status = status | result.status_events;
      for (int beat = 0; beat < RESULT_BEATS; beat++)
        expect_beat(result.beat[beat], 1'b0, beat == RESULT_BEATS - 1, KIND_RESULT, cycle);
-@@ -304,6 +322,7 @@
+@@ -304,6 +332,7 @@
    // ==========================================================================
  
    task automatic write_word(input logic [3:0] target, input int address, input logic [63:0] data);
@@ -116,7 +151,57 @@
      case (target)
        TARGET_GAIN0: begin
          shadow_gain0[address] = data;
-@@ -434,14 +453,58 @@
+@@ -361,17 +390,21 @@
+         if (last) begin
+           status[FLAG_LENGTH_ERROR] = 1'b1;
+         end else begin
+-          write_target = target;
+-          write_start  = start;
+-          write_count  = count;
+-          write_index  = 0;
+-          parse_state  = PARSE_WRITE;
++          write_target     = target;
++          write_start      = start;
++          write_count      = count;
++          write_index      = 0;
++          write_open       = 1'b1;
++          write_maybe_held = quiet_cycles < QUIET_CYCLES;
++          parse_state      = PARSE_WRITE;
+         end
+       end
+     endcase
+   endtask
+ 
+   task automatic parse_beat(input logic [63:0] data, input bit last, input bit user);
++    if (parse_state != PARSE_WRITE)
++      write_open = 1'b0;
+     case (parse_state)
+       PARSE_IDLE: begin
+         if (!user) begin
+@@ -430,18 +463,81 @@
+   // Reset of the shadow state
+   // ==========================================================================
+ 
++  // A cut WRITE may have written any leading part of its data (Interface
++  // Datasheet, section 8.6), so its words are unknown until written again.
++  task automatic forget_open_write();
++    for (int index = 0; index < write_index; index++) begin
++      case (write_target)
++        TARGET_GAIN0:   known_gain0[write_start + index]   = 1'b0;
++        TARGET_GAIN1:   known_gain1[write_start + index]   = 1'b0;
++        TARGET_CONTROL: known_control[write_start + index] = 1'b0;
++        default:        ;
++      endcase
++      if (write_target != TARGET_REGISTERS)
++        words_forgotten++;
++    end
++    write_open       = 1'b0;
++    write_maybe_held = 1'b0;
++  endtask
++
+   task automatic shadow_reset();
++    if (write_open)
++      forget_open_write();
      expected_queue.delete();
      packet_beat = 0;
      expect_beat({CODE, KIND_NOTICE, 44'd0}, 1'b1, 1'b1, KIND_NOTICE, 0);
@@ -178,7 +263,7 @@
    // East monitor
    // ==========================================================================
  
-@@ -454,6 +517,10 @@
+@@ -454,6 +550,10 @@
      end
      expected = expected_queue.pop_front();
      place    = $sformatf("east beat %0d of %s packet %0d", packet_beat, kind_name(expected.kind), expected.packet);
@@ -189,7 +274,148 @@
      if (east_tdata !== expected.data || east_tuser !== expected.user || east_tlast !== expected.last)
        fail($sformatf("%s: expected %016h last %0b user %0b, got %016h last %0b user %0b", place,
                       expected.data, expected.last, expected.user, east_tdata, east_tlast, east_tuser));
-@@ -1784,6 +1851,179 @@
+@@ -509,6 +609,18 @@
+       last_east_time = $realtime;
+     end
+ 
++    // East stream idle
++    if (reset_acted && rst_n === 1'b1 && expected_queue.size() == 0 && packet_beat == 0) begin
++      if (quiet_cycles < QUIET_CYCLES)
++        quiet_cycles++;
++    end else begin
++      quiet_cycles = 0;
++    end
++    if (quiet_cycles >= QUIET_CYCLES)
++      write_maybe_held = 1'b0;
++    if (parse_state != PARSE_WRITE && !write_maybe_held)
++      write_open = 1'b0;
++
+     // West transfer
+     west_fired = west_tvalid === 1'b1 && west_tready === 1'b1;
+     if (measuring_stall && west_tvalid === 1'b1 && west_tready !== 1'b1)
+@@ -1138,6 +1250,7 @@
+     logic [63:0] block [$];
+     plasma_t     plasma;
+     int          beats;
++    int          forgotten;
+ 
+     cycle_limit = 40000;
+     start_run();
+@@ -1177,7 +1290,8 @@
+     block[104] = 64'h1;
+     block[105] = header(OPERATION_READ, TARGET_GAIN0, 16'd0, 16'd1);
+     block[106] = header(OPERATION_WRITE, TARGET_GAIN1, 16'd0, 16'd1);
+-    beats = west_beats_total;
++    beats     = west_beats_total;
++    forgotten = words_forgotten;
+     fork
+       send_write(TARGET_GAIN0, 0, block);
+       begin
+@@ -1186,9 +1300,12 @@
+       end
+     join
+     send_nop();
+-    send_read(TARGET_GAIN0, 0, 256);
++    scenario(words_forgotten == forgotten + 100, "a WRITE cut after 100 data beats");
++    send_read(TARGET_GAIN0, 100, 156);
+     send_read(TARGET_CONTROL, 0, 4);
+     send_read(TARGET_REGISTERS, 0, 6);
++    send_write(TARGET_GAIN0, 0, block);
++    send_read(TARGET_GAIN0, 0, 256);
+ 
+     // Mid-configuration with the source reset too: it stops and flushes
+     note("mid-configuration with the source reset too");
+@@ -1198,7 +1315,8 @@
+       block.push_back(control_entry(16'(random_range(driver_state, 4096, 28000)),
+                                     16'(random_range(driver_state, 4096, 60000)), index));
+     end
+-    beats = west_beats_total;
++    beats     = west_beats_total;
++    forgotten = words_forgotten;
+     fork
+       send_write(TARGET_CONTROL, 0, block);
+       begin
+@@ -1212,6 +1330,9 @@
+       end
+     join
+     send_nop();
++    scenario(words_forgotten == forgotten + 30, "a WRITE cut after 30 data beats");
++    send_read(TARGET_CONTROL, 30, 34);
++    send_write(TARGET_CONTROL, 0, block);
+     send_read(TARGET_CONTROL, 0, 64);
+     configure_standard(1 << 9, {42'd0, 6'd16, 16'd3});
+ 
+@@ -1292,6 +1413,60 @@
+     end
+     drain();
+ 
++    // WRITE header held behind an evaluation with its first data beat. The
++    // words after the cut keep their old values until the source writes the
++    // cut packet again in full.
++    note("held WRITE header");
++    plasma_map(drive_grid, drifted_plasma(15, 100), driver_state);
++    send_frame(drive_grid);
++    block.delete();
++    for (int address = 220; address < 223; address++)
++      block.push_back(~shadow_gain0[address]);
++    beats     = west_beats_total;
++    forgotten = words_forgotten;
++    fork
++      send_write(TARGET_GAIN0, 220, block);
++      begin
++        wait_until_west_beats(beats + 2);
++        repeat (20) @(negedge clk);
++        scenario(west_beats_total == beats + 2 && west_tready === 1'b0 &&
++                 expected_queue.size() == RESULT_BEATS && packet_beat == 0,
++                 "WRITE header and first data beat held behind an evaluation");
++        apply_reset();
++      end
++    join
++    send_nop();
++    scenario(words_forgotten == forgotten + 1, "the held data beat's word unknown after the reset");
++    send_read(TARGET_GAIN0, 221, 2);
++    send_write(TARGET_GAIN0, 220, block);
++    send_read(TARGET_GAIN0, 220, 3);
++    drain();
++
++    // WRITE cut after one and after two data beats with nothing in flight
++    note("WRITE cut with nothing in flight");
++    for (int taken = 1; taken <= 2; taken++) begin
++      block.delete();
++      for (int address = 230; address < 234; address++)
++        block.push_back(~shadow_gain0[address]);
++      beats     = west_beats_total;
++      forgotten = words_forgotten;
++      fork
++        send_write(TARGET_GAIN0, 230, block);
++        begin
++          wait_until_west_beats(beats + 1 + taken);
++          scenario(expected_queue.size() == 0 && packet_beat == 0, "WRITE cut with nothing in flight");
++          apply_reset();
++        end
++      join
++      send_nop();
++      scenario(words_forgotten == forgotten + taken,
++               $sformatf("%0d data beats of a cut WRITE unknown after the reset", taken));
++      send_read(TARGET_GAIN0, 230 + taken, 4 - taken);
++      send_write(TARGET_GAIN0, 230, block);
++      send_read(TARGET_GAIN0, 230, 4);
++      drain();
++    end
++
+     // Registers are back at their reset values, the memories are not
+     note("registers are back at their reset values");
+     send_read(TARGET_REGISTERS, 0, 6);
+@@ -1299,7 +1474,7 @@
+     plasma_map(drive_grid, drifted_plasma(7, 100), driver_state);
+     send_frame(drive_grid);
+     drain();
+-    scenario(resets_applied == 10, $sformatf("ten resets (%0d)", resets_applied));
++    scenario(resets_applied == 13, $sformatf("thirteen resets (%0d)", resets_applied));
+   endtask
+ 
+   // ==========================================================================
+@@ -1784,6 +1959,179 @@
    endtask
  
    // ==========================================================================
@@ -369,8 +595,14 @@
    // Run selection
    // ==========================================================================
  
-@@ -1834,8 +2074,14 @@
+@@ -1832,10 +2180,20 @@
+     write_start         = 0;
+     write_count         = 0;
      write_index         = 0;
++    write_open          = 1'b0;
++    write_maybe_held    = 1'b0;
++    quiet_cycles        = 0;
++    words_forgotten     = 0;
      sequence_count      = 12'd0;
      seeds               = seeds_after_reset();
 +    new_configuration   = new_configuration_after_reset();
@@ -384,7 +616,7 @@
      linear_map(drive_grid, 0, 0, 0);
      linear_map(scratch_grid, 0, 0, 0);
      linear_map(frame_grid, 0, 0, 0);
-@@ -1870,17 +2116,18 @@
+@@ -1870,17 +2228,18 @@
        fail("register reset values differ from the model's");
  
      case (test_name)
