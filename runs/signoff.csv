@@ -17,3 +17,21 @@ morecambe_ice,setup_slack_ns,0.482508
 morecambe_ice,synth_cells,106149
 morecambe_ice,timed_endpoints,56077
 morecambe_ice,wire_length_um,6.358e+06
+morecambe_ice_eco,bench_busy_end_ns,52834
+morecambe_ice_eco,bench_busy_start_ns,3756
+morecambe_ice_eco,bench_eval_latency_cycles,719
+morecambe_ice_eco,bench_idle_end_ns,72863
+morecambe_ice_eco,bench_idle_start_ns,54113
+morecambe_ice_eco,bench_west_stall_cycles,0
+morecambe_ice_eco,cell_area_um2,1.97151e+06
+morecambe_ice_eco,core_area_um2,4.42613e+06
+morecambe_ice_eco,die_area_um2,4.61435e+06
+morecambe_ice_eco,excepted_endpoints,0
+morecambe_ice_eco,exceptions,1
+morecambe_ice_eco,hold_slack_ns,0.06797
+morecambe_ice_eco,period_ns,6.25
+morecambe_ice_eco,power_mw,50.4872
+morecambe_ice_eco,setup_slack_ns,0.482288
+morecambe_ice_eco,synth_cells,105900
+morecambe_ice_eco,timed_endpoints,56089
+morecambe_ice_eco,wire_length_um,6.37079e+06
