@@ -21,9 +21,10 @@ The block is 2,630.88 x 1,753.92 um. Signals route on Metal2 to Metal5 inside
 it, its power grid uses Metal5 and TopMetal1, and TopMetal2 is left to the
 chip. The chip may route over the block on TopMetal2 only.
 
-Every figure in this datasheet was measured on layout run K (commit
-dede353), whose routed database ``build/flow/6_final.odb`` has an md5 sum
-beginning with 8aea2d10, by the runs listed in section 9. Positions and
+This datasheet describes release 1.1, the functional ECO on layout run K
+of release 1.0 (section 11). Every figure was measured on the ECO's routed
+database ``build/eco/flow/6_final.odb``, whose md5 sum begins with fc51283f,
+by the runs listed in section 9, unless a figure names layout run K. Positions and
 figures of a later layout are those of its own views.
 
 2. Pins
@@ -137,19 +138,21 @@ runs at up to 25 MHz on ``clk``. The clock gates pass the clock while
 ``scan_en`` is high, and no memory is written in shift. ``scan_en`` must be
 low in functional operation.
 
-The chains of layout run K are given in the following table, from the flow's
+The chains of release 1.1 are given in the following table, from the ECO's
 chain list.
 
 ================================ ===================== ==========
 Chains                           Ports                 Flops each
 ================================ ===================== ==========
-0, 5 and 10                      ``scan_in[n]`` to     810
+0 and 5                          ``scan_in[n]`` to     810
                                  ``scan_out[n]``
-1 to 4, 6 to 9 and 11 to 15      ``scan_in[n]`` to     811
+1 to 4, 6 to 8 and 11 to 15      ``scan_in[n]`` to     811
+                                 ``scan_out[n]``
+9 and 10                         ``scan_in[n]`` to     812
                                  ``scan_out[n]``
 ================================ ===================== ==========
 
-The 16 chains hold 12,973 flops. Every chain starts and ends on a flop
+The 16 chains hold 12,976 flops. Every chain starts and ends on a flop
 clocked by the rising edge of ``clk``.
 
 6. Supplies and IR Drop
@@ -204,10 +207,10 @@ table in mW.
 =========== ========= ============== ========== ============== ======== ===============
 Window      Corner    Clock network  Registers  Combinational  Macros   Standard cells
 =========== ========= ============== ========== ============== ======== ===============
-full load   typical   19.376         17.776     21.139         4.707    58.291
-full load   slow      15.087         15.133     16.703         3.728    46.924
-idle        typical   6.285          1.068      0.014          0.002    7.367
-idle        slow      4.882          0.884      0.063          0.013    5.829
+full load   typical   19.380         17.780     21.143         4.707    58.302
+full load   slow      15.090         15.136     16.706         3.728    46.933
+idle        typical   6.288          1.071      0.014          0.002    7.374
+idle        slow      4.884          0.886      0.063          0.013    5.834
 =========== ========= ============== ========== ============== ======== ===============
 
 Idle standard-cell power is 12.6% of the full-load figure at the typical
@@ -215,8 +218,9 @@ corner and 12.4% at the slow corner, against a limit of 15%. The clock network
 takes 6.29 of the 7.37 mW in idle at the typical corner. Of that, 4.37 mW is
 the ungated tree from ``clk`` to the clock gates (188 buffers), 1.27 mW the
 clock gates whose clock input runs (485 of 1,683, of which 29 are open), and
-0.65 mW the buffers behind open gates. In idle 307 registers see a clock,
-which are the west skid buffer, the packet unit, the evaluation controller,
+0.65 mW the buffers behind open gates. In idle 308 registers see a clock
+(307 in release 1.0, the new pending flag being the one more), which are the
+west skid buffer, the packet unit, the evaluation controller,
 the grid buffer's read staging, the scheduler and the top-level control. The
 open gates are the write gate of grid copy 0 and 28 fine gates. The reports
 list the units and the cells and nets of highest power.
@@ -275,22 +279,25 @@ count the driver into every arc.
 =======
 
 The runs behind the figures of this datasheet are listed in the following
-table. Each read the database of layout run K.
+table. Each read the ECO's routed database.
 
 ================================== ==============================================
 Run                                Result
 ================================== ==============================================
-``make views``                     every view written and checked, 3 min 14 s
-``idle-power`` check               idle 7.367 mW against 58.291 mW at typical,
-                                   12.64%, pass
-sign-off ``ir``                    0.08% VDD, 0.17% VSS at 50.5 mW, pass,
-                                   7 min 56 s
+``make views``                     every view written and checked, with the
+                                   patched testbench's workload
+``eco-idle-power`` check           idle 7.374 mW against 58.302 mW at typical,
+                                   12.65%, pass
+``make signoff-layout-eco``        slack +0.482 ns setup, +0.068 ns hold, clocks,
+                                   electrical, routing and frozen layout, pass
+sign-off ``ir``                    0.08% VDD, 0.17% VSS at 50.5 mW, pass, in
+                                   the whole sign-off of the ECO (run 14)
 ================================== ==============================================
 
 The following were not run on the views: flat timing of a chip with the
 netlist and SPEF, a comparison of the Liberty views against flat timing, a
 TopMetal2 grid at a chip joining the LEF's supply pins, DRC and LVS of the
-merged GDS of layout run K, electromigration, and IR drop with the chip's own
+merged GDS outside the sign-off, electromigration, and IR drop with the chip's own
 bumps. The extraction has one RC corner, so the sign-off's own extraction at
 the RC corners is not part of the hand-off.
 
@@ -310,3 +317,22 @@ The block does not provide the following:
 - AXI4-Stream sideband signals other than ``tlast`` and ``tuser``,
 - an interrupt or a time-out on a stalled stream,
 - a check of the flux values in a frame beyond its length.
+
+11. Changes from Release 1.0
+============================
+
+Release 1.1 changes the block at one bit. Result header bit 7, reserved and
+0 in release 1.0, is frame flag NEW_CONFIGURATION (Interface Datasheet,
+sections 4.2 and 8.7). A receiver of release 1.0 that ignores reserved bits
+needs no change. No pin, pin position, outline, supply pin or clock tree
+cell changed, and the sign-off's frozen check holds the 1.0 pins, pin order,
+outline, placement and clock tree.
+
+The ECO adds 160 cells, removes 16 and moves none. The east output register
+of bit 7 is the same 1.0 cell with a new input cone, so the timing of every
+port is that of release 1.0: the clock arrival table of section 3 is
+unchanged to the picosecond, and the Liberty views' clock tree figures are
+2.004, 1.296 and 0.912 ns as before. Three registers join scan chains 9 and
+10 (section 5) and the idle clock (section 7). The smallest hold slack of
+the block, +0.068 ns at the fast corner, is now on the path from the new
+pending flag to result flag 7.

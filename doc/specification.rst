@@ -35,8 +35,9 @@ X-point search       upper and lower Newton search, at most 8 iterations each
 Shape errors         60 control-point flux errors and 4 position errors, 24-bit
 Coil requests        24, each 24-bit
 Memories             ten 256x64 and one 64x64 single-port SRAM
-Size                 106,149 cells at the first synthesis (run 1), 130,984
-                     placed cells without fill (layout run H)
+Size                 106,149 cells at the first synthesis (run 1), 129,850
+                     placed cells without fill (layout run K), 160 more and
+                     16 fewer after the release 1.1 ECO
 ==================== ==========================================================
 
 2. Interfaces
@@ -678,6 +679,8 @@ maximum slew                 0.6 ns    the library allows 2.5 ns, which left
 
 With these margins, sign-off on layout run K gave +0.483 ns of setup slack in
 ``func`` at the slow corner and +0.085 ns of hold slack at the fast corner.
+The release 1.1 ECO on it gave +0.482 ns and +0.068 ns, the hold figure on
+the new path from the pending flag to result flag 7 (section 14).
 
 9. Floorplan
 ============

@@ -91,7 +91,9 @@ mutant bar, and no allowed change of the bench closes it.
   ``signoff/pending`` and ``runs/05_mutant_survivors.rst``. Only a change
   of the frozen RTL or of the draw could close it.
 - The ``rtl`` check compared 604 of 42,089 points on 20,000 random cycles
-  and not by proof.
+  and not by proof in run 10. The count depends on the time that the check
+  gives its proof, so it varies from run to run of the same netlist: run 12
+  on the same layout left 761 (``08_eco_release_1_1.rst``).
 - The ``equiv`` and ``rtl`` checks compare with ``scan_en`` at 0 and leave
   the scan outputs out. The scan path is covered by ``scan-shift``.
 - DRC density was not checked, and DRC and LVS treat the SRAMs as the kit's
