@@ -29,8 +29,15 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 9   dede353    GDS (K)     2          +0.483  0        +.085 3        0     1.97       06_die_outline.rst
 10  bfd7298    sign-off    2          +0.483  0        +.085 3        0     1.97       07_signoff_release.rst
 11  30350fb    release     2          +0.483  0        +.085 3        0     1.97       07_signoff_release.rst
+12  5a9b386    sign-off    2          +0.483  0        +.085 3        0     1.97       08_eco_release_1_1.rst
+13  fdec9b2    ECO on K    2          +0.482  0        +.068 3        0     1.97       08_eco_release_1_1.rst
+14  656774f    sign-off    2          +0.482  0        +.068 3        0     1.97       08_eco_release_1_1.rst
+15  656774f    release     2          +0.482  0        +.068 3        0     1.97       08_eco_release_1_1.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at
-the slow corner and hold at the fast one, and the router's DRC count. Areas are
+the slow corner and hold at the fast one, and the router's DRC count. Run 12
+is the 1.0 half of ``make signoff`` and runs 13 to 15 are the release 1.1
+ECO on layout run K, its whole sign-off and its release run. The ECO's
+incremental global route added no overflow to the 3 tracks of run K. Areas are
 standard-cell areas. The eleven macros add 0.98 mm2 in every run.
