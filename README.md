@@ -8,77 +8,114 @@ finds the upper and lower X-points by Newton search on bicubic
 poloidal-field coil requests, which leave on a second 64-bit stream. It is
 one flat block in IHP SG13G2 at 160 MHz with eleven single-port SRAM macros,
 built with two interpolation lanes (`LANES` = 2, chosen by the sizing rule
-at the first synthesis).
+at the first synthesis). Release 1.1 adds result frame flag
+NEW_CONFIGURATION, which marks the first result after a reset or a
+configuration write, as a functional ECO on the routed 1.0 layout.
 
 ![Floorplan of the routed block](doc/layout.png)
 
-The routed block (layout run K): the eight grid banks in facing pairs on
+The routed block of release 1.1: the eight grid banks in facing pairs on
 the west edge, the gain memories on the north edge and the control-point
 list on the south edge, with the standard-cell area per 40 um bin and the
 pins by side. The lanes, tracker, error and gain units fill the centre.
 
+## Releases
+
+Each release is named by its commit in the following table. The clone that
+CI takes holds no tags.
+
+| Release | Commit | Content | Sign-off |
+|---|---|---|---|
+| 1.0 | 30350fb | layout run K | not signed off: the release run failed only `mutants` (25 of 30 against 26) |
+| 1.1 | 656774f | frame flag NEW_CONFIGURATION, ECO on the routed 1.0 database | signed off: whole sign-off and release run `SIGNOFF PASS` |
+
 ## Status
 
-Release 1.0 (tag `v1.0`, commit 30350fb) is **not signed off**. Its release
-run (`make signoff-release` on a clean checkout after `make gds views`)
-ended `SIGNOFF FAIL`: 30 checks passed, DRC, LVS, lock and record among
-them, and `mutants` failed, 25 of 30 caught against 26, because a release
-admits no pending row. The whole sign-off on a clean checkout of commit
-bfd7298, with the same design and layout (`make signoff`), ended
-`SIGNOFF OPEN` with `mutants` open on its pending row, and every own check
-passed. Both runs are recorded in `runs/07_signoff_release.rst`, with
-excerpts in `runs/excerpts/`. The figures below come from layout run K as
-these runs measured it, and are the same in both. The RTL is
-frozen at commit 0441e41 (`doc/specification.rst`, section 13).
+Release 1.1 (commit 656774f) is **signed off**. Its whole sign-off (run
+14, `make signoff-all-eco` with the ECO's own checks on a clean checkout of
+656774f with `build/` a fresh link) ended `SIGNOFF PASS` with 30 checks
+passed, `frozen` and the ECO's goals among them, and every own check of the
+ECO layout passed. Its release run (run 15, `make signoff-release-eco` in
+the same checkout after run 14 had recorded its figures) ended
+`SIGNOFF PASS` with 31 checks passed, `lock` and `record` among them. The
+1.0 half of `make signoff` (run 12, on a clean checkout of 5a9b386, whose
+1.0 sources, scripts and configuration are those of 656774f) ended
+`SIGNOFF OPEN` with only `mutants` open, so release 1.0 stays not signed
+off. The runs are recorded in `runs/08_eco_release_1_1.rst`, with excerpts
+in `runs/excerpts/`. Commits after 656774f change only documents and the
+recorded figures. The 1.0 RTL is frozen at commit 0441e41
+(`doc/specification.rst`, section 13), and the 1.1 RTL is that RTL with the
+patch in `eco/`.
 
-The targets of the requirements against the measured results are given in
-the following table.
+The targets of the requirements against the measured results of release
+1.1 are given in the following table. Figures from the sign-off come from
+run 14, the whole sign-off of the ECO on a clean checkout of commit
+656774f, and the own checks from the same run (`runs/08_eco_release_1_1.rst`).
 
-| Target | Limit | Measured, layout run K | Source |
+| Target | Limit | Measured, release 1.1 | Source |
 |---|---|---|---|
-| Setup at the slow corner, 160 MHz, 5% OCV, 190 ps | >= 0 ns | +0.483 ns | sign-off `slack` |
-| Hold at the fast corner, 50 ps | >= 0 ns | +0.085 ns | sign-off `slack` |
-| Scan shift at 25 MHz, both modes clean | >= 0 ns | +27.333 ns setup, +0.085 ns hold | sign-off `slack` (mode `shift`) |
-| Full scan | every flop | 12,973 flops on 16 chains of 810 or 811 | `make scan-shift`, `make floorplan-check` |
+| Setup at the slow corner, 160 MHz, 5% OCV, 190 ps | >= 0 ns | +0.482 ns | sign-off `slack` |
+| Hold at the fast corner, 50 ps | >= 0 ns | +0.068 ns | sign-off `slack` |
+| Scan shift at 25 MHz, both modes clean | >= 0 ns | +27.333 ns setup, +0.068 ns hold | sign-off `slack` (mode `shift`) |
+| Full scan | every flop | 12,976 flops on 16 chains of 810 to 812 | `make eco-scan-shift`, `make eco-floorplan-check` |
 | Clock gating | coarse and fine | 11 coarse, 1,683 fine gates | synthesis, power views |
 | Accumulators and position update in one cycle | no multicycle | no multicycle exception in the SDC | sign-off `exceptions` |
-| Newton iteration, committed estimate to next | <= 40 cycles | 37 cycles | `make newton-bound` |
-| Clock insertion delay, every sink | <= 3.0 ns | 2.27 ns over 14,667 sinks | `make clock-insertion` |
-| Idle standard-cell power against the workload | <= 15% | 12.64% (7.37 of 58.29 mW, typical) | `make idle-power` |
-| Outline 1.5 : 1, starting utilization 62% | 1.5, 62%, die <= 4.65 mm2 | die 2630.88 x 1753.92 um (1.5000), 4.614 mm2, 61.9% (66.7% final) | `make floorplan-check`, sign-off `goals` |
-| Signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | pass | sign-off `routing`, `make floorplan-check` |
+| Newton iteration, committed estimate to next | <= 40 cycles | 37 cycles | `make eco-newton-bound` |
+| Clock insertion delay, every sink | <= 3.0 ns | 2.27 ns over 14,670 sinks | `make eco-clock-insertion` |
+| Idle standard-cell power against the workload | <= 15% | 12.65% (7.37 of 58.30 mW, typical) | `make eco-idle-power` |
+| Outline 1.5 : 1, starting utilization 62% | 1.5, 62%, die <= 4.65 mm2 | die 2630.88 x 1753.92 um (1.5000), 4.614 mm2, 61.9% (66.7% final) | `make eco-floorplan-check`, sign-off `goals` |
+| Signals on Metal2 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | pass | sign-off `routing`, `make eco-floorplan-check` |
 | Static IR drop per rail | <= 3% | 0.08% VDD, 0.17% VSS | sign-off `ir` |
 | Evaluation latency after a frame's last beat | <= 900 cycles | 719 (workload), about 889 worst case | bench figure, `+test=newton` |
 | West stall cycles, back-to-back frames | 0 | 0 | bench figure |
 | DRC and LVS | clean | DRC 0, LVS clean | sign-off `drc`, `lvs` |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 | sign-off `mutants` (open) |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | sign-off `mutants` |
 | Coverage, lines / branches | 90% | 99.8% / 98.9% | sign-off `coverage` |
+| ECO: 1.0 pins, pin order, outline, placement, clock tree kept | frozen | pass, 16 removed and 3 new clock sinks excepted | sign-off `frozen` |
+| ECO: cells added / removed / moved / resized | 220 / 135 / 0 / 0 | 160 / 16 / 0 / 0 | sign-off `goals` |
+| ECO: nets rerouted | 500 | 320 | sign-off `goals` |
 
 The IR-drop figure feeds each rail over the whole length of its TopMetal1
 straps, which is how the chip's TopMetal2 will reach them, so it shows the
-drop inside the block only (`doc/integration.rst`).
+drop inside the block only (`doc/integration.rst`). The ECO's goals were
+set from its cone list before the layout run (`runs/08_eco_release_1_1.rst`,
+section 3).
 
 Open items:
 
-- `mutants`: 25 of 30 caught against 26. The five survivors (5, 6, 9, 12,
-  30) change no port in any run that the specification allows. Their exact
-  changes and reasons stand in `signoff/pending`, with three attempts on
-  each in `runs/05_mutant_survivors.rst`. The contract bench catches 6, 9
-  and 30 on the RTL, but the check simulates a flat netlist where its unit
-  checkers have nothing to bind to.
+- Release 1.0 stays open on `mutants`: 25 of 30 caught against 26 in runs
+  10, 11 and 12. Its five survivors (5, 6, 9, 12, 30) change no port in any
+  run that the specification allows, for the reasons in `signoff/pending`
+  and `runs/05_mutant_survivors.rst`. The draw of the patched RTL of 1.1
+  caught 26 of 30, with four of the same survivors, each read in
+  `runs/08_eco_release_1_1.rst`.
 - The 40-bit accumulator saturation of the gain unit can never act with
   24-bit errors and Q1.15 gains, so its logic is untestable from the ports.
-- From a random start, the RTL's own assertions in the X-point search and
-  the stencil scheduler can fire at the first edge, before the registered
-  reset that disables them has loaded (Verilator seeds 7, 9, 10 and 12 of
-  20). The RTL is frozen.
-- The sign-off's `rtl` check passed with 604 of 42,089 compare points
-  resting on 20,000 random cycles rather than a proof.
+- The sign-off's `rtl` check rests part of its comparison on 20,000 random
+  cycles rather than a proof: 604 of 42,089 compare points in run 10, 761 of
+  42,089 in run 12 and 761 of 42,098 in run 14. The count depends on the
+  time that the check gives its proof, so it varies between runs of the same
+  netlist.
+- In release 1.0 the RTL's own assertions in the X-point search and the
+  stencil scheduler can fire at the first edge from a random start, before
+  the registered reset has loaded. Release 1.1 checks them one edge later,
+  and the same 20 Verilator seeds then run past the first edge.
+- The ECO's chains 9 and 10 hold 812 flops against 811 for an even split,
+  because its three flops joined the nearest chains; shift takes one cycle
+  more per pattern.
+- The ECO's smallest hold slack, +0.068 ns at the fast corner, is on its
+  new path from the pending flag to result flag 7.
+- The 1.1 bench runs its new test at one seed, and its twelve runs are the
+  most that the sign-off's bench check takes. Which leading part of a WRITE
+  cut by a reset was written is left open by the datasheet and not checked.
+- The ECO's cone script stops on an output port that a new register reaches
+  through logic, and takes a clock-gate enable that one reaches like any
+  other changed input; this change had neither, so neither was tried.
 - The hand-off views carry one SPEF, because the kit's extraction rules
   hold one nominal process model, and Liberty for `func` only.
 - Nothing was run at chip level: flat timing with the views, the TopMetal2
   grid on the LEF's supply pins, or IR drop from real bumps.
-- DRC density rules were not part of the sign-off run, and the macros were
+- DRC density rules were not part of the sign-off runs, and the macros were
   checked as the kit's black boxes.
 
 The block is one flat level, so flat timing across a hierarchy does not
@@ -93,12 +130,13 @@ in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model, unit and contract tests, the survivor proofs, the bench with coverage and mutants, the full flow to GDS, the hand-off views, equivalence of the synthesized and routed netlists, the early and layout sign-off checks and the own checks |
-| `make gds` | synthesis to GDS in `build/flow/` (about three minutes) |
-| `make views` | hand-off views in `build/views/` |
-| `make signoff` | the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make signoff-release` | the sign-off at the release bars |
-| `make readme-picture` | `doc/layout.png` from the routed DEF |
+| `make ci` | the test command: model, unit and contract tests, the survivor proofs, the 1.0 and 1.1 benches with coverage and mutants, the 1.0 flow to GDS and the ECO on it, equivalence of the synthesized, routed and ECO netlists, the early and layout sign-off checks of both, the hand-off views and the own checks |
+| `make gds` | release 1.0, synthesis to GDS in `build/flow/` (about three minutes) |
+| `make eco-layout` | release 1.1: the patches of `eco/` on a copy of the sources, its synthesis and the ECO on the routed 1.0 database, in `build/eco/` (about two minutes more) |
+| `make views` | hand-off views of release 1.1 in `build/views/` |
+| `make signoff` | the whole sign-off of 1.0 and of its ECO, each with the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-release`, `make signoff-release-eco` | the sign-off of 1.0 or 1.1 at the release bars |
+| `make readme-picture` | `doc/layout.png` from the ECO's routed DEF |
 
 Make `build/` a link to a folder outside the checkout before a long run;
 every stage redoes itself only when the content of its inputs changes.
@@ -106,8 +144,11 @@ every stage redoes itself only when the content of its inputs changes.
 ## Documents
 
 - `doc/specification.rst`: the block specification, floorplan, clocking and
-  margins.
+  margins, with the release 1.1 ECO in section 14.
+- `eco/`: the release 1.1 patches of the RTL, model, testbench and design
+  description.
 - `doc/interface.rst`: ports, packets, registers and ordering rules.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: notes for chip integration, with the changes from
+  release 1.0 in section 11.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/runs.rst`: the table of runs, with a record of each.
