@@ -222,6 +222,7 @@ the same scripts whose faults the 1.0 configuration plants and catches
 - The assertions of the patched RTL were checked at the first edge with 20
   Verilator seeds of ``+test=reset`` only.
 - No fault entry tests the ECO's own checks on the ECO layout itself.
-- CI ran on a clean clone of commit 61879df in 39 minutes, with 25 steps
-  passing, while run 12 used the same machine. That is over the aim of 30
-  minutes.
+- CI passed all 25 steps on clean clones of commit 61879df in 39 minutes,
+  while run 12 shared the machine, and of 656774f in 34 minutes, while run
+  15 shared it for the first part. Both are over the aim of 30 minutes, and
+  no run alone on the machine was made.
