@@ -41,6 +41,9 @@ ROUTE_RUN        = $(LAYOUT_TOOL) -no_splash -threads $(ROUTE_THREADS) -exit
 # the registers' skew within the port register window.
 export CTS_TOOL_ARGS := -latency_as_skew -max_skew 0.25
 
+# Options that the 180 MHz grade adds after its constraints
+LAYOUT_OPTIONS_180 := tools/layout_options_180.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
