@@ -17,6 +17,11 @@ export TOP      := morecambe_ice
 export LANES    ?=
 export SDC_FILE := constraints/morecambe_ice.sdc
 
+# Speed grade in MHz: 160, or 180 with the outline and pins of OUTLINE_DEF
+export GRADE       ?= 160
+export OUTLINE_DEF ?=
+GRADE_DIGEST = GRADE=$(GRADE)$(if $(OUTLINE_DEF), outline $(firstword $(shell md5sum $(OUTLINE_DEF))))
+
 # Sources come from design.json once it exists, else the package goes first.
 RTL_FILES ?= $(shell if [ -f design.json ]; then \
                  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
@@ -68,12 +73,15 @@ ECO_DIR    := build/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_BUILD  := $(ECO_DIR)/flow
 
+# The routed 1.0 database that the ECO starts from, whatever BUILD holds
+RELEASE_BUILD := build/flow
+
 # Stage stamps hold the md5 sums of their inputs and are rewritten only when
 # a sum changes, so a fresh checkout of unchanged files rebuilds nothing.
 define write_digest
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ md5sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # Runs a step with its log, and shows the log's tail when it fails.
@@ -88,7 +96,7 @@ endef
 FORCE:
 
 .PHONY: all synth floorplan scan power_grid place scan_chains cts global_route route final gds \
-        picture floorplan-check equivalence lanes versions clean-flow views equivalence-routed
+        picture floorplan-check equivalence lanes versions clean-flow views equivalence-routed path-groups
 
 all: gds
 
@@ -102,7 +110,7 @@ export SYNTH_NETLIST := $(BUILD)/1_synth.v
 synth: $(BUILD)/1_synth.v
 
 $(BUILD)/1_synth.digest: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES) FORCE
-	$(call write_digest,LANES=$(LANES) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL))
+	$(call write_digest,LANES=$(LANES) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) GRADE=$(GRADE))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.digest
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -125,26 +133,29 @@ lanes:
 # Floorplan, scan swap and power grid
 # ----------------------------------------------------------------------------
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(KIT_FILES)
+# Options of the layout tool for the speed grade, if it has any
+export LAYOUT_OPTIONS ?= $(LAYOUT_OPTIONS_$(GRADE))
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(KIT_FILES) $(LAYOUT_OPTIONS)
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 scan: $(BUILD)/2_2_scan.odb
 power_grid: $(BUILD)/2_3_power_grid.odb
 
-$(BUILD)/2_1_floorplan.digest: $(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl $(SDC_FILE) FORCE
-	$(call write_digest,$(LAYOUT_RUN))
+$(BUILD)/2_1_floorplan.digest: $(BUILD)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/outline.tcl $(SDC_FILE) FORCE
+	$(call write_digest,$(LAYOUT_RUN) $(GRADE_DIGEST))
 
 $(BUILD)/2_1_floorplan.odb $(BUILD)/2_1_floorplan.def &: $(BUILD)/2_1_floorplan.digest
 	$(call logged,2_1_floorplan,$(LAYOUT_RUN) flow/floorplan.tcl)
 
 $(BUILD)/2_2_scan.digest: $(BUILD)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan.tcl FORCE
-	$(call write_digest,$(LAYOUT_RUN))
+	$(call write_digest,$(LAYOUT_RUN) GRADE=$(GRADE))
 
 $(BUILD)/2_2_scan.odb $(BUILD)/2_2_scan.def &: $(BUILD)/2_2_scan.digest
 	$(call logged,2_2_scan,$(LAYOUT_RUN) flow/scan.tcl)
 
 $(BUILD)/2_3_power_grid.digest: $(BUILD)/2_2_scan.odb $(FLOW_COMMON) flow/power_grid.tcl FORCE
-	$(call write_digest,$(LAYOUT_RUN))
+	$(call write_digest,$(LAYOUT_RUN) GRADE=$(GRADE))
 
 $(BUILD)/2_3_power_grid.odb $(BUILD)/2_3_power_grid.def &: $(BUILD)/2_3_power_grid.digest
 	$(call logged,2_3_power_grid,$(LAYOUT_RUN) flow/power_grid.tcl)
@@ -157,19 +168,19 @@ place: $(BUILD)/3_place.odb
 scan_chains: $(BUILD)/3_2_scan_chains.odb
 
 $(BUILD)/3_1_place_global.digest: $(BUILD)/2_3_power_grid.odb $(FLOW_COMMON) flow/placement.tcl $(SDC_FILE) FORCE
-	$(call write_digest,$(PLACE_RUN))
+	$(call write_digest,$(PLACE_RUN) GRADE=$(GRADE))
 
 $(BUILD)/3_1_place_global.odb $(BUILD)/3_1_place_global.def &: $(BUILD)/3_1_place_global.digest
 	$(call logged,3_1_place_global,$(PLACE_RUN) flow/placement.tcl)
 
 $(BUILD)/3_2_scan_chains.digest: $(BUILD)/3_1_place_global.odb $(FLOW_COMMON) flow/scan_chains.tcl FORCE
-	$(call write_digest,$(LAYOUT_RUN))
+	$(call write_digest,$(LAYOUT_RUN) GRADE=$(GRADE))
 
 $(BUILD)/3_2_scan_chains.odb $(BUILD)/3_2_scan_chains.def $(BUILD)/scan_chains.txt &: $(BUILD)/3_2_scan_chains.digest
 	$(call logged,3_2_scan_chains,$(LAYOUT_RUN) flow/scan_chains.tcl)
 
 $(BUILD)/3_place.digest: $(BUILD)/3_2_scan_chains.odb $(FLOW_COMMON) flow/place_repair.tcl $(SDC_FILE) FORCE
-	$(call write_digest,$(PLACE_RUN))
+	$(call write_digest,$(PLACE_RUN) GRADE=$(GRADE))
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_place.digest
 	$(call logged,3_place,$(PLACE_RUN) flow/place_repair.tcl)
@@ -182,7 +193,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_place.digest
 cts: $(BUILD)/4_cts.odb
 
 $(BUILD)/4_cts.digest: $(BUILD)/3_place.odb $(FLOW_COMMON) flow/clock.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
-	$(call write_digest,$(LAYOUT_RUN) $(CTS_TOOL_ARGS))
+	$(call write_digest,$(LAYOUT_RUN) GRADE=$(GRADE) $(CTS_TOOL_ARGS))
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/4_cts.digest
 	$(call logged,4_cts,$(LAYOUT_RUN) flow/clock.tcl)
@@ -196,14 +207,14 @@ global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_1_global_route.digest: $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
-	$(call write_digest,$(ROUTE_RUN))
+	$(call write_digest,$(ROUTE_RUN) GRADE=$(GRADE))
 
 $(BUILD)/5_1_global_route.odb $(BUILD)/5_1_global_route.def &: $(BUILD)/5_1_global_route.digest
 	$(call logged,5_1_global_route,$(ROUTE_RUN) flow/global_route.tcl)
 	@cat $(REPORTS)/5_1_global_route_summary.txt
 
 $(BUILD)/5_2_route.digest: $(BUILD)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
-	$(call write_digest,$(ROUTE_RUN))
+	$(call write_digest,$(ROUTE_RUN) GRADE=$(GRADE))
 
 $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.def $(BUILD)/5_2_route.spef &: $(BUILD)/5_2_route.digest
 	$(call logged,5_2_route,$(ROUTE_RUN) flow/route.tcl)
@@ -217,7 +228,7 @@ final: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
 
 $(BUILD)/6_final.digest: $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
-	$(call write_digest,$(ROUTE_RUN))
+	$(call write_digest,$(ROUTE_RUN) GRADE=$(GRADE))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.digest
 	$(call logged,6_final,$(ROUTE_RUN) flow/eco.tcl)
@@ -240,6 +251,14 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.tcl
 # committed with this rule as its generator
 readme-picture: $(ECO_BUILD)/6_final.def flow/picture.py
 	$(call logged,readme_picture,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout.png -rd width=1500)
+
+# Worst slack by path group at a saved stage, read only
+PATH_STAGE ?= 3_place
+
+path-groups:
+	$(call logged,path_groups_$(PATH_STAGE),env STAGE=$(PATH_STAGE) REPORT_FILE=$(REPORTS)/$(PATH_STAGE)_path_groups.txt \
+	    $(LAYOUT_RUN) scripts/path_groups.tcl)
+	@cat $(REPORTS)/$(PATH_STAGE)_path_groups.txt
 
 FLOORPLAN_DEF ?= $(BUILD)/3_place.def
 FLOORPLAN_ENV ?=
@@ -364,7 +383,7 @@ $(VIEW_POWER)/windows.txt: $(VIEWS)/$(TOP).v $(VIEW_GATE_MODELS) $(VIEW_BENCH_FI
 	@mkdir -p $(@D)
 	@printf '%s\n' $(VIEW_GATE_MODELS) $(VIEWS)/$(TOP).v $(VIEW_BENCH_FILES) > $(VIEW_POWER)/workload.f
 	@echo "workload run on $(VIEWS)/$(TOP).v > $(VIEW_POWER)/workload.log"
-	@$(call SIMULATE_NETLIST,$(VIEW_POWER)/workload.f,$(VIEW_BENCH_TOP),1) +test=workload \
+	@$(call SIMULATE_NETLIST,$(VIEW_POWER)/workload.f,$(VIEW_BENCH_TOP),1) +test=workload +period_ns=$(VIEW_PERIOD) \
 	    > $(VIEW_POWER)/workload.log 2>&1 || { tail -n 5 $(VIEW_POWER)/workload.log; exit 1; }
 	@python3 scripts/check_idle_power.py windows $(VIEW_POWER)/workload.log > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
@@ -375,7 +394,7 @@ $(VIEW_POWER)/%.saif: $(VIEW_POWER)/windows.txt
 	if [ $* = busy ]; then from=$$busy_from; to=$$busy_to; else from=$$idle_from; to=$$idle_to; fi; \
 	echo "activity $* $$from to $$to ps > $@"; \
 	$(call SIMULATE_ACTIVITY,$(VIEW_POWER)/workload.f,$(VIEW_BENCH_TOP),1,$@,$(VIEW_POWER_SCOPE),$$from,$$to) \
-	    +test=workload > $(VIEW_POWER)/$*.log 2>&1 || true
+	    +test=workload +period_ns=$(VIEW_PERIOD) > $(VIEW_POWER)/$*.log 2>&1 || true
 	@test -s $@ || { echo "no activity for the $* window, see $(VIEW_POWER)/$*.log"; exit 1; }
 
 # $(call view_power,WINDOW,CORNER)
@@ -560,13 +579,15 @@ POWER_LIBS_typ := $(POWER_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 POWER_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 DESIGN_JSON    ?= design.json
 BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+BENCH_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
 idle-power: layout-netlist $(GATE_MODELS)
 	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(GATE_MODELS) $(NETLIST) $(BENCH_FILES) > $(POWER_DIR)/workload.f
 	@echo "workload run on the netlist of $(LAYOUT_DEF) > $(POWER_DIR)/workload.log"
+	@test -n "$(BENCH_PERIOD)" || { echo "FAIL no clock period in $(DESIGN_JSON)"; exit 1; }
 	@status=0; $(call SIMULATE_NETLIST,$(POWER_DIR)/workload.f,morecambe_ice_tb,1) +test=workload \
-	    > $(POWER_DIR)/workload.log 2>&1 || status=$$?; \
+	    +period_ns=$(BENCH_PERIOD) > $(POWER_DIR)/workload.log 2>&1 || status=$$?; \
 	python3 scripts/check_idle_power.py windows $(POWER_DIR)/workload.log > $(POWER_DIR)/windows.txt || \
 	    { cat $(POWER_DIR)/windows.txt; exit 1; }; \
 	read busy_from busy_to idle_from idle_to < $(POWER_DIR)/windows.txt; \
@@ -575,7 +596,7 @@ idle-power: layout-netlist $(GATE_MODELS)
 	    if [ $$window = busy ]; then from=$$busy_from; to=$$busy_to; else from=$$idle_from; to=$$idle_to; fi; \
 	    echo "activity $$window $$from to $$to ps > $(POWER_DIR)/$$window.saif"; \
 	    $(call SIMULATE_ACTIVITY,$(POWER_DIR)/workload.f,morecambe_ice_tb,1,$(POWER_DIR)/$$window.saif,$(POWER_SCOPE),$$from,$$to) \
-	        +test=workload > $(POWER_DIR)/$$window.log 2>&1 || true; \
+	        +test=workload +period_ns=$(BENCH_PERIOD) > $(POWER_DIR)/$$window.log 2>&1 || true; \
 	    for corner in typ slow; do \
 	        if [ $$corner = typ ]; then libs="$(POWER_LIBS_typ)"; else libs="$(POWER_LIBS_slow)"; fi; \
 	        env DEF_FILE=$(LAYOUT_COPY) SPEF_FILE=$(SPEF_COPY) LIBERTY_FILES="$$libs" \
@@ -764,7 +785,7 @@ equivalence-eco: $(ECO_BUILD)/6_final.odb $(EQUIV_ECO_JOB) flow/equivalence_netl
 	@rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/inputs $(ECO_BUILD)/logs
 	$(call logged,equivalence_eco_netlist,env FLOW_DIR=$(ECO_BUILD) NETLIST_FILE=$(EQUIV_ECO_DIR)/inputs/netlist.v \
 	    REMOVED_PORTS='$(SCAN_OUTPUTS)' $(LAYOUT_RUN) flow/equivalence_netlist.tcl)
-	@cp -r $(SYNTH_DIR)/hints $(EQUIV_ECO_DIR)/inputs/hints
+	@cp -r $(RELEASE_BUILD)/1_synth/hints $(EQUIV_ECO_DIR)/inputs/hints
 	@cp -r $(ECO_BUILD)/1_synth/hints $(EQUIV_ECO_DIR)/inputs/hints_eco
 	$(call logged,equivalence_eco_reference,$(call EQUIV_REFERENCE,$(TOP),$(if $(LANES),LANES=$(LANES)), \
 	    $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),$(EQUIV_ECO_DIR)/inputs/reference.v, \
@@ -822,15 +843,15 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 # Only the patched RTL's content reaches synthesis, so a bench or model patch
 # leaves the ECO layout as it is.
 $(ECO_DIR)/rtl.digest: $(ECO_SOURCE)/design.json FORCE
-	@md5sum $(ECO_RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(ECO_RTL_FILES) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_BUILD)/1_synth.digest: $(ECO_DIR)/rtl.digest $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_FILES) FORCE
 	$(call write_digest,LANES=$(LANES) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(ECO_RTL_FILES))
 
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.digest
 	@rm -rf $(ECO_BUILD)/1_synth && mkdir -p $(ECO_BUILD)/1_synth
-	$(call logged,eco_1_synth,env RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_BUILD)/1_synth \
+	$(call logged,eco_1_synth,env GRADE=160 LAYOUT_OPTIONS= RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_BUILD)/1_synth \
 	    SYNTH_NETLIST=$(ECO_BUILD)/1_synth.v $(SYNTH_RUN))
 	@cat $(ECO_BUILD)/1_synth/counts.txt
 
@@ -847,22 +868,105 @@ eco-layout: $(ECO_BUILD)/6_final.gds
 $(ECO_CONES) $(ECO_FINAL) $(ECO_BUILD)/6_final.gds: private LOGS := $(ECO_BUILD)/logs
 $(ECO_CONES) $(ECO_FINAL) $(ECO_BUILD)/6_final.gds: private REPORTS := $(ECO_BUILD)/reports
 
-$(ECO_CONES): $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.v scripts/eco_cones.py $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
-	$(call logged,eco_cones,python3 scripts/eco_cones.py --start $(BUILD)/6_final.v --changed $(ECO_BUILD)/1_synth.v \
+$(ECO_CONES): $(ECO_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v scripts/eco_cones.py $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+	$(call logged,eco_cones,python3 scripts/eco_cones.py --start $(RELEASE_BUILD)/6_final.v --changed $(ECO_BUILD)/1_synth.v \
 	    --liberty $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) --output $@ --report $(REPORTS)/eco_cones.txt)
 	@cat $(REPORTS)/eco_cones.txt
 
-$(ECO_BUILD)/6_final.digest: $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(ECO_CONES) $(FLOW_COMMON) \
+$(ECO_BUILD)/6_final.digest: $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/scan_chains.txt $(ECO_CONES) $(FLOW_COMMON) \
                              flow/functional_eco.tcl flow/clock_report.tcl $(SDC_FILE) FORCE
 	$(call write_digest,$(ROUTE_RUN))
 
 $(ECO_FINAL) &: $(ECO_BUILD)/6_final.digest
-	$(call logged,6_final,env FLOW_DIR=$(ECO_BUILD) REPORTS_DIR=$(REPORTS) ECO_START_DB=$(BUILD)/6_final.odb \
-	    ECO_START_CHAINS=$(BUILD)/scan_chains.txt ECO_CONES=$(ECO_CONES) $(ROUTE_RUN) flow/functional_eco.tcl)
+	$(call logged,6_final,env GRADE=160 LAYOUT_OPTIONS= FLOW_DIR=$(ECO_BUILD) REPORTS_DIR=$(REPORTS) ECO_START_DB=$(RELEASE_BUILD)/6_final.odb \
+	    ECO_START_CHAINS=$(RELEASE_BUILD)/scan_chains.txt ECO_CONES=$(ECO_CONES) $(ROUTE_RUN) flow/functional_eco.tcl)
 	@cat $(REPORTS)/6_final_summary.txt
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/gds.py $(KIT_FILES) $(STDCELL_GDS) $(SRAM_GDS)
 	$(call logged,6_gds,klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP))
+
+# ----------------------------------------------------------------------------
+# Release 1.2: 180 MHz speed grade of release 1.1
+# ----------------------------------------------------------------------------
+
+# The grade synthesizes the patched 1.1 sources at 5.555 ns and lays them out
+# in its own folder, with the outline and pins of the 1.1 layout.
+GRADE_DIR     := build/grade180
+GRADE_BUILD   := $(GRADE_DIR)/flow
+GRADE_SOURCE  := $(GRADE_DIR)/source
+GRADE_DESIGN  := $(GRADE_SOURCE)/design.json
+GRADE_PERIOD  := 5.555
+GRADE_OUTLINE := $(ECO_BUILD)/6_final.def
+GRADE_CONFIG  := signoff/morecambe_ice_180.toml
+
+GRADE_OPTIONS ?= $(LAYOUT_OPTIONS_180)
+GRADE_VARS     = GRADE=180 BUILD=$(GRADE_BUILD) OUTLINE_DEF=$(GRADE_OUTLINE) LAYOUT_OPTIONS=$(GRADE_OPTIONS) \
+                 RTL_FILES='$(ECO_RTL_FILES)'
+
+$(GRADE_DESIGN): $(ECO_SOURCE)/design.json scripts/grade_description.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_description.py $< $@ --clock clk --period $(GRADE_PERIOD)
+
+GRADE_LAYOUT_TARGETS := floorplan scan power_grid place scan_chains cts global_route route final gds picture \
+                        equivalence-routed
+
+.PHONY: grade-description grade-synth grade-equivalence grade-path-groups $(addprefix grade-,$(GRADE_LAYOUT_TARGETS))
+
+grade-description: $(GRADE_DESIGN)
+
+grade-path-groups:
+	@$(MAKE) --no-print-directory path-groups $(GRADE_VARS)
+
+grade-synth grade-equivalence: grade-%: eco-source
+	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# Layout stages read the outline, so the 1.1 layout is built first.
+$(addprefix grade-,$(GRADE_LAYOUT_TARGETS)): grade-%: eco-source $(GRADE_OUTLINE)
+	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# Own checks of the grade, on its layout with the patched bench at 5.555 ns
+GRADE_CHECK_VARS = GRADE=180 OUTLINE_DEF=$(GRADE_OUTLINE) MEASURE=$(GRADE_DIR)/measure \
+                   LAYOUT_DEF=$(GRADE_BUILD)/6_final.def LAYOUT_SPEF=$(GRADE_BUILD)/6_final.spef \
+                   SCAN_CHAINS=$(GRADE_BUILD)/scan_chains.txt FLOORPLAN_DEF=$(GRADE_BUILD)/6_final.def \
+                   DESIGN_JSON=$(GRADE_DESIGN) NEWTON_LIST=$(ECO_LISTS)/newton_bound_tb.f \
+                   FOUR_STATE_LIST=$(ECO_LISTS)/four_state_tb.f FLOORPLAN_ENV='ROUTED_LAYOUT=1' \
+                   LOGS=$(GRADE_DIR)/measure/logs
+
+GRADE_OWN_CHECKS := $(addprefix grade-,$(OWN_CHECKS))
+
+.PHONY: $(GRADE_OWN_CHECKS)
+
+$(GRADE_OWN_CHECKS): grade-%: eco-lists $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory $* $(GRADE_CHECK_VARS)
+
+# Hand-off views of the grade, from its database and at its clock
+GRADE_VIEW_VARS = GRADE=180 VIEW_FLOW=$(GRADE_BUILD) VIEW_DESIGN=$(GRADE_DESIGN) VIEWS=$(GRADE_DIR)/views \
+                  VIEWS_WORK=$(GRADE_DIR)/views_work
+
+.PHONY: grade-views
+
+grade-views: $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory views $(GRADE_VIEW_VARS)
+
+# Sign-off of the grade
+.PHONY: signoff-function-grade signoff-early-grade signoff-layout-grade signoff-all-grade signoff-release-grade
+
+signoff-function-grade: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/grade_function
+
+signoff-early-grade: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/3_place.def --out $(SIGNOFF_OUT)/grade_early
+
+signoff-layout-grade: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) \
+	    --only frozen,placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
+	    --out $(SIGNOFF_OUT)/grade_layout
+
+signoff-all-grade: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/morecambe_ice_180
+
+signoff-release-grade: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --release --out $(SIGNOFF_OUT)/release_180
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -14,12 +14,25 @@ if {$mode ni {func shift}} {
     error "morecambe_ice.sdc: unknown mode $mode"
 }
 
+# The speed grade comes from GRADE in the same way, 160 MHz by default.
+if {[info exists GRADE]} {
+    set grade $GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set grade $::env(GRADE)
+} else {
+    set grade 160
+}
+if {$grade ni {160 180}} {
+    error "morecambe_ice.sdc: unknown speed grade $grade"
+}
+
 # ----------------------------------------------------------------------------
 # Mode values
 # ----------------------------------------------------------------------------
 
 #                                  func   shift
-set period         [dict get {func 6.25  shift 40.0} $mode]
+set func_period    [dict get {160 6.25   180 5.555} $grade]
+set period         [dict get [list func $func_period shift 40.0] $mode]
 set scan_enable    [dict get {func 0     shift 1   } $mode]
 set west_input     [dict get {func 2.8   shift 10.0} $mode]
 set west_output    [dict get {func 2.8   shift 10.0} $mode]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] outline.tcl]
 load_stage netlist
 
 set db    [ord::get_db]
@@ -107,6 +108,14 @@ set die_width [expr {max($die_width, $least_width + 2 * $core_margin_x,
 # Height to whole rows, then width to whole sites at the aspect ratio
 set die_y1      [snap [expr {$die_width / $die_aspect}] $row_height]
 set die_x1      [snap [expr {$die_y1 * $die_aspect}] $site_width]
+
+if {[info exists outline_def]} {
+    lassign [read_outline $outline_def] outline_die outline_pins
+    if {$::dbu != 1000} {
+        error "floorplan: the outline DEF is read at 1000 units a micron, the database has $::dbu"
+    }
+    lassign $outline_die die_x1 die_y1
+}
 set core_x0     $core_margin_x
 set core_y0     $core_margin_y
 set core_x1     [expr {$die_x1 - $core_margin_x}]
@@ -222,7 +231,35 @@ set south_pins [concat rst_n [ports {scan_*}]]
 set south_x0   [expr {$clock_x + 10 * $pin_spacing}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x0-[expr {$south_x0 + $south_pin_band}]
 
-place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along -min_distance $pin_spacing
+if {[info exists outline_pins]} {
+    # Every signal pin takes the shape and place it has in the given layout.
+    set tech [$db getTech]
+    foreach pin $outline_pins {
+        set bterm [$block findBTerm [dict get $pin name]]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin [dict get $pin name] of the outline is not a port"
+        }
+        foreach old_pin [$bterm getBPins] {
+            odb::dbBPin_destroy $old_pin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        lassign [dict get $pin origin] x y
+        foreach shape [dict get $pin shapes] {
+            lassign $shape layer x0 y0 x1 y1
+            odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
+                [expr {$x + $x1}] [expr {$y + $y1}]
+        }
+        # The database calls DEF's FIXED status FIRM.
+        $bpin setPlacementStatus [string map {FIXED FIRM} [dict get $pin status]]
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "floorplan: port [$bterm getName] has no pin in the outline"
+        }
+    }
+} else {
+    place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along -min_distance $pin_spacing
+}
 
 # ----------------------------------------------------------------------------
 # Report

@@ -13,6 +13,7 @@ set started [clock seconds]
 set ::env(MODE) func
 read_sdc $::env(SDC_FILE)
 set_max_transition $max_slew [current_design]
+apply_layout_options
 unset_case_analysis [get_ports $scan_enable_port]
 
 source $::env(PLATFORM_RC)

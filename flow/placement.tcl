@@ -13,6 +13,7 @@ set started [clock seconds]
 set ::env(MODE) func
 read_sdc $::env(SDC_FILE)
 set_max_transition $max_slew [current_design]
+apply_layout_options
 
 # Shift paths share the functional netlist; with scan_en free they are timed
 # too, and later get their hold repair.

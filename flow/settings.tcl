@@ -134,3 +134,20 @@ set antenna_cell       sg13g2_antennanp
 set antenna_margin     10
 # Plain fill only, because the decap cells break rule M1.b.
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : 160}]
+if {$grade ni {160 180}} {
+    error "settings: unknown speed grade $grade"
+}
+
+# The 180 MHz grade drops into the 160 MHz outline, so the die, rows and
+# pins come from that layout's DEF instead of the cell area.
+if {$grade == 180} {
+    set outline_def        $::env(OUTLINE_DEF)
+    set macro_clock_lead   1.3
+    set setup_margin       0.2
+}

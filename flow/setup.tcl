@@ -25,6 +25,15 @@ proc read_constraints {} {
         set_mode $mode
         set_max_transition $::max_slew [current_design]
     }
+    apply_layout_options
+}
+
+# Options of the layout tool that a speed grade adds, given after the
+# constraints
+proc apply_layout_options {} {
+    if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+        source $::env(LAYOUT_OPTIONS)
+    }
 }
 
 # From the clock tree on, every step times both modes at both corners. The

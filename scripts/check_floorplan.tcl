@@ -323,6 +323,51 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins $problems [format "(lanes' centroid at x = %.2f um)" [microns $lane_x]]
 
+# A drop-in layout keeps the die and every signal pin of the layout it
+# replaces.
+if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
+    source flow/outline.tcl
+    lassign [read_outline $::env(OUTLINE_DEF)] outline_die outline_pins
+    set problems {}
+    lassign $outline_die outline_width outline_height
+    if {abs($die_width - $outline_width) > 0.0005 || abs($die_height - $outline_height) > 0.0005
+        || [$die xMin] != 0 || [$die yMin] != 0} {
+        lappend problems [format "die %.3f x %.3f um, outline %.3f x %.3f um" \
+            $die_width $die_height $outline_width $outline_height]
+    }
+    set outline_names {}
+    foreach pin $outline_pins {
+        set name [dict get $pin name]
+        lappend outline_names $name
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend problems "$name of the outline is not a port"
+            continue
+        }
+        lassign [dict get $pin origin] x y
+        set want {}
+        foreach shape [dict get $pin shapes] {
+            lassign $shape layer x0 y0 x1 y1
+            lappend want [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        }
+        set have {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend have [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[lsort $have] ne [lsort $want]} {
+            lappend problems "$name has {$have}, the outline {$want}"
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $outline_names} {
+            lappend problems "[$bterm getName] has no pin in the outline"
+        }
+    }
+    verdict outline_match $problems "([llength $outline_pins] signal pins of $::env(OUTLINE_DEF))"
+}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -18,12 +18,12 @@ gds   = "build/flow/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/morecambe_ice.sdc"]
-vars = { MODE = "func" }
+vars = { MODE = "func", GRADE = "160" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/morecambe_ice.sdc"]
-vars = { MODE = "shift" }
+vars = { MODE = "shift", GRADE = "160" }
 
 # ----------------------------------------------------------------------------
 # Macros
