@@ -48,8 +48,12 @@ LAYOUT_OPTIONS_180 := tools/layout_options_180.tcl
 # Simulation
 # ----------------------------------------------------------------------------
 
+# Threads of one simulation, so that CI steps can share the machine
+SIM_THREADS ?= 2
+
 # $(call SIMULATE,FILE_LIST,TOP,SEED)
-SIMULATE = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps
+SIMULATE = $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps \
+           --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # The same with MODULE started from random two-state values drawn from SEED
 # $(call SIMULATE_RANDOM_START,FILE_LIST,TOP,SEED,MODULE)
