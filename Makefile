@@ -718,19 +718,33 @@ signoff-all: $(BUILD)/6_final.gds
 
 OWN_CHECKS := floorplan-check newton-bound four-state clock-insertion scan-shift idle-power
 
-# Release 1.0 and its ECO, each with its own checks. The own checks run
-# whatever the sign-off's verdict, and any failure fails the target.
-signoff: $(BUILD)/6_final.gds
-	@status=0; $(MAKE) --no-print-directory signoff-all || status=1; \
-	failed=0; for check in $(OWN_CHECKS); do \
-	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
-	done; \
-	echo "own checks of 1.0: $$failed failed"; \
-	$(MAKE) --no-print-directory signoff-all-eco || status=1; \
-	for check in $(ECO_OWN_CHECKS); do \
-	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
-	done; \
-	echo "own checks: $$failed failed"; [ $$status -eq 0 ] && [ $$failed -eq 0 ]
+# Own checks of one layout in turn. Every check runs whatever the others
+# give, and any failure fails the target.
+run_checks = failed=0; for check in $(1); do \
+                 echo "=== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+             done; \
+             echo "$$failed of $(words $(1)) own checks failed"; [ $$failed -eq 0 ]
+
+.PHONY: own-checks eco-own-checks grade-own-checks
+
+own-checks:
+	@$(call run_checks,$(OWN_CHECKS))
+
+eco-own-checks:
+	@$(call run_checks,$(ECO_OWN_CHECKS))
+
+grade-own-checks:
+	@$(call run_checks,$(GRADE_OWN_CHECKS))
+
+# Release 1.0, its 1.1 ECO and the 180 MHz grade, each with its own checks.
+# The layouts are built first; the sign-off runs and the own checks then go
+# side by side as signoff/steps orders them, two whole runs at a time within
+# SIGNOFF_CORES.
+SIGNOFF_CORES ?= 18
+
+signoff:
+	$(MAKE) --no-print-directory gds eco-layout grade-gds eco-lists grade-description
+	python3 scripts/ci_run.py --steps signoff/steps --cores $(SIGNOFF_CORES) --log-dir $(SIGNOFF_OUT)/steps
 
 # The release bars, with nothing open
 signoff-release: $(BUILD)/6_final.gds
@@ -972,18 +986,9 @@ signoff-release-grade: $(GRADE_DESIGN)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := model-test unit-tests contracts survivor-proofs signoff-function gds equivalence signoff-early floorplan-check \
-            signoff-layout equivalence-routed newton-bound four-state clock-insertion scan-shift \
-            signoff-function-eco eco-layout equivalence-eco signoff-layout-eco views \
-            eco-floorplan-check eco-newton-bound eco-four-state eco-clock-insertion eco-scan-shift
+# The steps of .ci/steps run side by side within CI_CORES, each at the
+# cores that it names, with their logs and times in build/ci.
+CI_CORES ?= $(shell nproc)
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	python3 scripts/ci_run.py --steps .ci/steps --cores $(CI_CORES) --log-dir build/ci
