@@ -260,6 +260,10 @@ path-groups:
 	    $(LAYOUT_RUN) scripts/path_groups.tcl)
 	@cat $(REPORTS)/$(PATH_STAGE)_path_groups.txt
 
+# The same picture of the 180 MHz grade's layout
+readme-picture-grade: build/grade180/flow/6_final.def flow/picture.py
+	$(call logged,readme_picture_grade,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout_180.png -rd width=1500)
+
 FLOORPLAN_DEF ?= $(BUILD)/3_place.def
 FLOORPLAN_ENV ?=
 

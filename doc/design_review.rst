@@ -17,7 +17,9 @@ to (d) from a second review of the plan after its fixes. Rows L1 to L3 are
 the three changes to the floorplan that the layout runs forced, each with the
 run that showed the fault. Rows E1 to E4 come from a review of release 1.1's
 change, frame flag NEW_CONFIGURATION (Interface Datasheet, section 8.7),
-against its RTL patch. Each finding is listed in the following table with
+against its RTL patch. Rows G1 to G4 come from a review of the 180 MHz
+grade's plan against the release 1.1 records (Block Specification, section
+15). Each finding is listed in the following table with
 its failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -157,6 +159,30 @@ or run that covers it.
 |        | committed or evaluated frame, which the    |            | that lets a header pass during an      |                                |
 |        | hold rules of section 8.3 give but nothing |            | evaluation.                            |                                |
 |        | checked.                                   |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| G1     | The floorplan script sizes the die from    | high       | The grade takes the die, rows, pins    | ``frozen`` (pins, pin order,   |
+|        | the cell area at 62%. The 1.1 die only     |            | and pin order from the 1.1 layout and  | outline) and the floorplan     |
+|        | returns for 1.756 to 1.768 mm2 of cells,   |            | keeps them as frozen; starting         | check's ``outline_match`` rule |
+|        | so any upsizing moves every pin, and from  |            | utilization is reported (62.7%).       | on runs 18 to 21               |
+|        | 1.780 mm2 the die leaves the 4.65 mm2      |            |                                        |                                |
+|        | limit. The grade has 1.793 mm2.            |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| G2     | The SRAM read path needs 0.7 to 0.8 ns of  | high       | The lead request is 1.3 ns. Run 18     | sign-off ``slack`` and         |
+|        | clock lead at 5.555 ns, and the 1.1 tree   |            | built 0.98 to 1.19 ns of macro arrival | ``clocks``, ``clock-insertion``|
+|        | gave 0.61 ns at worst for a 0.8 ns         |            | against 2.28 to 2.59 ns at the flops;  | check, path groups of runs 16  |
+|        | request. Read-capture hold must hold at    |            | read-capture hold has over 0.5 ns.     | and 18                         |
+|        | the fast corner.                           |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| G3     | Before the tree the read paths have no     | medium     | ``scripts/path_groups.tcl`` reads them | path group reports of runs 16  |
+|        | lead and ``scan_en`` is timed in           |            | with the lead as latency and           | and 18 (runs record 9 and 10)  |
+|        | ``func``, so both read about 0.7 ns short  |            | ``scan_en`` in ``shift`` only; routing |                                |
+|        | and the gate for detailed routing cannot   |            | starts once every group has the        |                                |
+|        | pass as written.                           |            | flow's setup margin at global route.   |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| G4     | The bench and the power check take the     | medium     | The grade's design description has     | sign-off ``bench``, ``power``  |
+|        | clock from the design description, which   |            | ``clk`` at 5.555 ns, and the own       | and ``ir``, ``idle-power``     |
+|        | would run them at 6.25 ns against the      |            | power checks pass its period to the    | check of the grade             |
+|        | grade's 5.555 ns.                          |            | bench.                                 |                                |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 
 The tests named ``+test=NAME`` are runs of the self-checking testbench. The

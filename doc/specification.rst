@@ -999,3 +999,93 @@ ECO puts on it, and the floorplan check allows that spread. The sign-off
 configuration ``signoff/morecambe_ice_eco.toml`` holds the result to the 1.0
 pins, pin order, outline, placement and clock tree, with the removed cells and
 the new clock sinks excepted by name.
+
+15. Speed Grade 180 MHz
+=======================
+
+15.1 Scope
+----------
+
+Release 1.2 is the function of release 1.1 closed at a 5.555 ns clock. Its
+RTL, testbench and ``LANES`` = 2 are those of 1.1 (the patched copy of
+section 14), and it replaces the 1.1 block on the chip with the same outline
+(2630.88 x 1753.92 um), rows, pins, pin order and supply pins. Only the
+constraints, the synthesis result and the layout differ. The make variable
+``GRADE`` (160 by default, or 180) selects the ``func`` period in
+``constraints/morecambe_ice.sdc`` and the grade's layout settings in
+``flow/settings.tcl``. The 160 MHz values are unchanged, so ``make gds`` and
+``make eco-layout`` still rebuild layout run K and the 1.1 ECO (runs record
+10, section 5). The grade is built in ``build/grade180`` by the ``grade-*``
+targets and judged by ``signoff/morecambe_ice_180.toml``, whose design
+description has ``clk`` at 5.555 ns, so that the testbench, power and IR
+drop run at the grade's clock.
+
+The floorplan script takes the die, rows and pins from the 1.1 layout instead
+of sizing the die from the cell area. The grade's synthesis gives 1.79 mm2 of
+cells with their scan twins, against 1.76 mm2 for 1.1. Sized at 62%
+starting utilization, that cell area would give a die above the 4.65 mm2
+limit and move every pin. In the 1.1 outline it starts at 62.7%.
+
+15.2 Budgets
+------------
+
+The following table derives the grade's budgets and gives the figure that
+closed each one, with its run (``runs/runs.rst``). Run 18 is layout N, the
+grade as released. Slack figures are sign-off's unless marked as the flow's
+own extraction.
+
+================================ ======================================== ================================
+Quantity                         Derivation                               Result
+================================ ======================================== ================================
+logic per cycle                  (5.555 - 0.19) / 1.05                    5.11 ns (5.77 ns at 160 MHz)
+lane multiplier path             6.25 - 0.482 = 5.768 ns at 160 MHz,      +0.159 ns, the worst path of
+                                 0.21 ns over 5.555                       run 18 (-0.001 ns in run 16)
+SRAM read path before lead       5.555 - 0.19 - 5.57 - 0.33               -0.535 ns
+macro clock lead                 request 1.3 ns, since a 1.0 ns request   macros 0.98 to 1.19 ns, flops
+                                 gave 0.73 ns on the worst read path      2.28 to 2.59 ns (slow corner,
+                                 (run 16)                                 run 18); read path +0.243 ns
+                                                                          (flow)
+read capture hold                data from the macro against the late     more than 0.5 ns at the fast
+                                 capture clock                            corner (flow, run 18)
+macro input setup                1.1 slack less the added 0.5 ns of lead  more than 0.5 ns (flow, run 18)
+west and south input share       5.555 - 0.19 - 2.8                       2.565 ns; worst input path
+                                                                          +0.395 ns at global route
+east input and output share      5.555 - 0.19 - 3.1                       2.265 ns; ``east_tready``
+                                                                          paths above +0.5 ns (flow)
+accumulator loop                 one cycle, no multicycle                 +0.343 ns (flow, run 18)
+position update loop             one cycle, no multicycle                 +0.284 ns (flow), +0.214 ns
+                                                                          sign-off, run 18
+clock insertion                  limit 3.0 ns                             2.59 ns over 14,670 sinks
+mean clock arrival               slow, typical, fast                      2.422, 1.548, 1.047 ns (run 18)
+Newton iteration                 limit 40 cycles                          37 cycles
+evaluation latency               limit 900 cycles                         719 cycles workload, 889 worst
+starting utilization             (1.79 + 0.98) / 4.43 mm2                 62.7%
+final utilization                with tree, repair and scan               68.8% (2.06 mm2 of cells)
+================================ ======================================== ================================
+
+15.3 Layout settings
+--------------------
+
+The grade selects the following settings beside the 160 MHz ones. Every
+other setting is shared.
+
+========================= ========== ========== ==================================================
+Setting                   160 MHz    180 MHz    Reason
+========================= ========== ========== ==================================================
+die, rows and pins        derived    from 1.1   drop-in replacement (Design Review, G1)
+macro clock lead request  0.8 ns     1.3 ns     the tree builds about 0.3 ns less than it is
+                                                asked for (run 16), and the read path needs
+                                                about 1.0 ns (G2)
+setup margin              0.15 ns    0.2 ns     sign-off read the lane paths of run 16
+                                                0.127 ns worse than the flow's extraction
+port buffers              kept       kept       repair took the ``rst_n`` buffer out in run 16,
+                                                so the grade holds every port buffer
+setup repair effort       default    higher     the fixed outline leaves room for cells; the
+                                                repair stopped short of the margin in run 16
+========================= ========== ========== ==================================================
+
+The layout tool's own options for the last two rows are listed in
+``tools/README.rst``. Before the clock tree, ``scripts/path_groups.tcl``
+judges the read paths with the lead as latency on the macro clock pins, and
+``scan_en`` paths in ``shift`` only (Design Review, G3). Its reports by path
+group at each stage are the gate for detailed routing.

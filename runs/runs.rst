@@ -33,7 +33,14 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 13  fdec9b2    ECO on K    2          +0.482  0        +.068 3        0     1.97       08_eco_release_1_1.rst
 14  656774f    sign-off    2          +0.482  0        +.068 3        0     1.97       08_eco_release_1_1.rst
 15  656774f    release     2          +0.482  0        +.068 3        0     1.97       08_eco_release_1_1.rst
+16  507ae33    GDS (L)     2          -0.001  -0.001   +.088 n/a      0     2.00       09_grade_first_placement.rst
+17  507ae33    tree (M)    2          n/a     n/a      n/a   n/a      n/a   n/a        10_grade_closure.rst
+18  507ae33    GDS (N)     2          +0.159  0        +.091 11       0     2.06       10_grade_closure.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
+
+Runs 16 to 18 are the 180 MHz grade at a 5.555 ns clock, whose slack is
+that of sign-off's slack check. Run 16 kept no global route report, and run
+17 was stopped after its clock tree.
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at
 the slow corner and hold at the fast one, and the router's DRC count. Run 12
