@@ -336,3 +336,58 @@ unchanged to the picosecond, and the Liberty views' clock tree figures are
 10 (section 5) and the idle clock (section 7). The smallest hold slack of
 the block, +0.068 ns at the fast corner, is now on the path from the new
 pending flag to result flag 7.
+
+12. 180 MHz Speed Grade
+=======================
+
+Release 1.2 is the 180 MHz grade of release 1.1 (Block Specification,
+section 15). It has the function, pins, pin places, pin order, outline and
+TopMetal1 supply pins of release 1.1, so the same LEF footprint and the same
+chip-level routing serve both. A receiver or source of 1.1 needs no change.
+Its hand-off files come from ``make grade-views`` in ``build/grade180/views``
+with the same names as those of section 8, written from the grade's routed
+database and tested with the 1.1 bench at a 5.555 ns clock.
+
+The ``func`` period is 5.555 ns. The port budgets keep the external delays
+of section 2 (2.8 ns west and south, 3.1 ns east), so the internal share of
+each port falls by 0.695 ns, to 2.565 ns and 2.265 ns. Scan shift stays at
+40 ns. The clock arrival of the grade, measured as in section 3, is given in
+the following table.
+
+======== ============== ============== ============ ============
+Corner   Mean register  Earliest sink  Latest sink  Liberty max
+======== ============== ============== ============ ============
+slow     2.295 ns       0.887 ns       2.594 ns     2.351 ns
+typical  1.480 ns       0.571 ns       1.641 ns     1.489 ns
+fast     1.004 ns       0.390 ns       1.129 ns     1.035 ns
+======== ============== ============== ============ ============
+
+The grade's tree is 0.31 ns longer at the slow corner than that of 1.1,
+because the macro clock pins are tapped 1.3 ns ahead in place of 0.8 ns, and
+the chip's tree must allow for the grade's own mean arrival. Insertion to
+every sink is at most 2.59 ns against the limit of 3.0 ns.
+
+The power of the grade's workload windows at its own clock is given in the
+following table in mW. The full-load window is shorter than that of 1.1 in
+time by the ratio of the periods and holds the same cycles.
+
+=========== ========= ============== ========== ============== ======== ===============
+Window      Corner    Clock network  Registers  Combinational  Macros   Standard cells
+=========== ========= ============== ========== ============== ======== ===============
+full load   typical   22.472         19.882     25.222         5.294    67.575
+full load   slow      17.499         16.925     19.919         4.191    54.343
+idle        typical   7.231          1.202      0.016          0.002    8.450
+idle        slow      5.617          0.989      0.071          0.013    6.677
+=========== ========= ============== ========== ============== ======== ===============
+
+Standard-cell power at full load is 16% above that of 1.1 (58.30 mW): 12.5%
+from the clock and the rest from the larger cells that repair used to close
+the shorter period. Idle is 12.5% of full load at the typical corner,
+against the limit of 15%. As in 1.1, 308 registers see a clock in idle and
+the ungated tree from ``clk`` to the clock gates (229 buffers) takes
+5.27 mW of the 7.23 mW of the idle clock network.
+
+The grade's scan chains hold 811 flops each (810 to 812 in 1.1), and its
+smallest hold slack at the fast corner is +0.091 ns. The IR drop and the
+power of the sign-off check are those of the grade's whole sign-off run
+(README, release table).
