@@ -71,6 +71,15 @@ arrival was 2.422, 1.548 and 1.047 ns at the slow, typical and fast corners,
 and the port skew 0.122 ns. The flow read the lane path at +0.249 ns, 0.090
 ns better than sign-off.
 
+The grade's own checks on run 18 (``make grade-own-checks``) all passed:
+floorplan rules with the 1.1 outline (62.7% starting and 68.8% final
+utilization, 16 chains of 811 flops), Newton bound 37 cycles, no unknown
+output after reset, clock insertion 2.59 ns over 14,670 sinks, every chain
+shifting at 40 ns, and idle power 12.50% of full load with the bench at
+5.555 ns. The floorplan check's new ``outline_match`` rule compares the die
+and every signal pin with the 1.1 DEF. Given a copy of that DEF with
+``east_tdata[0]`` moved by 1.68 um, it failed with the pin's two boxes.
+
 4. Before and After
 ===================
 
