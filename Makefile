@@ -729,7 +729,8 @@ run_checks = failed=0; for check in $(1); do \
              done; \
              echo "$$failed of $(words $(1)) own checks failed"; [ $$failed -eq 0 ]
 
-.PHONY: own-checks eco-own-checks grade-own-checks
+.PHONY: own-checks eco-own-checks grade-own-checks signoff signoff-function signoff-layout signoff-all \
+        signoff-release signoff-early readme-picture readme-picture-grade model-test unit-tests ci
 
 own-checks:
 	@$(call run_checks,$(OWN_CHECKS))
