@@ -743,7 +743,7 @@ grade-own-checks:
 
 # Release 1.0, its 1.1 ECO and the 180 MHz grade, each with its own checks.
 # The layouts are built first; the sign-off runs and the own checks then go
-# side by side as signoff/steps orders them, two whole runs at a time within
+# side by side as signoff/steps orders them, one whole run at a time within
 # SIGNOFF_CORES.
 SIGNOFF_CORES ?= 18
 
