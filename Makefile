@@ -747,9 +747,13 @@ grade-own-checks:
 # SIGNOFF_CORES.
 SIGNOFF_CORES ?= 18
 
+# A whole run of the grade took over an hour, most of it in one DRC deck.
+SIGNOFF_TIMEOUT_S ?= 14400
+
 signoff:
 	$(MAKE) --no-print-directory gds eco-layout grade-gds eco-lists grade-description
-	python3 scripts/ci_run.py --steps signoff/steps --cores $(SIGNOFF_CORES) --log-dir $(SIGNOFF_OUT)/steps
+	python3 scripts/ci_run.py --steps signoff/steps --cores $(SIGNOFF_CORES) --log-dir $(SIGNOFF_OUT)/steps \
+	    --timeout-s $(SIGNOFF_TIMEOUT_S)
 
 # The release bars, with nothing open
 signoff-release: $(BUILD)/6_final.gds
