@@ -36,10 +36,13 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 16  507ae33    GDS (L)     2          -0.001  -0.001   +.088 n/a      0     2.00       09_grade_first_placement.rst
 17  507ae33    tree (M)    2          n/a     n/a      n/a   n/a      n/a   n/a        10_grade_closure.rst
 18  507ae33    GDS (N)     2          +0.159  0        +.091 11       0     2.06       10_grade_closure.rst
+19  507ae33    sign-off    2          +0.159  0        +.091 11       n/a   2.06       11_release_1_2.rst
+20  564cac3    sign-off    2          +0.159  0        +.091 11       0     2.06       11_release_1_2.rst
+21  564cac3    release     2          +0.159  0        +.091 11       0     2.06       11_release_1_2.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
-Runs 16 to 18 are the 180 MHz grade at a 5.555 ns clock, whose slack is
-that of sign-off's slack check. Run 16 kept no global route report, and run
+Runs 16 to 21 are the 180 MHz grade at a 5.555 ns clock, whose slack is
+that of sign-off's slack check. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
 17 was stopped after its clock tree.
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at

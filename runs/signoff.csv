@@ -17,6 +17,24 @@ morecambe_ice,setup_slack_ns,0.482508
 morecambe_ice,synth_cells,106149
 morecambe_ice,timed_endpoints,56077
 morecambe_ice,wire_length_um,6.358e+06
+morecambe_ice_180,bench_busy_end_ns,46968
+morecambe_ice_180,bench_busy_start_ns,3339
+morecambe_ice_180,bench_eval_latency_cycles,719
+morecambe_ice_180,bench_idle_end_ns,64772
+morecambe_ice_180,bench_idle_start_ns,48104
+morecambe_ice_180,bench_west_stall_cycles,0
+morecambe_ice_180,cell_area_um2,2.06238e+06
+morecambe_ice_180,core_area_um2,4.42613e+06
+morecambe_ice_180,die_area_um2,4.61435e+06
+morecambe_ice_180,excepted_endpoints,0
+morecambe_ice_180,exceptions,1
+morecambe_ice_180,hold_slack_ns,0.090539
+morecambe_ice_180,period_ns,5.555
+morecambe_ice_180,power_mw,58.2052
+morecambe_ice_180,setup_slack_ns,0.158574
+morecambe_ice_180,synth_cells,108695
+morecambe_ice_180,timed_endpoints,56089
+morecambe_ice_180,wire_length_um,6.57195e+06
 morecambe_ice_eco,bench_busy_end_ns,52834
 morecambe_ice_eco,bench_busy_start_ns,3756
 morecambe_ice_eco,bench_eval_latency_cycles,719

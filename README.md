@@ -10,7 +10,9 @@ one flat block in IHP SG13G2 at 160 MHz with eleven single-port SRAM macros,
 built with two interpolation lanes (`LANES` = 2, chosen by the sizing rule
 at the first synthesis). Release 1.1 adds result frame flag
 NEW_CONFIGURATION, which marks the first result after a reset or a
-configuration write, as a functional ECO on the routed 1.0 layout.
+configuration write, as a functional ECO on the routed 1.0 layout. Release
+1.2 is a 180 MHz speed grade of release 1.1: the same function, pins and
+outline, closed at a 5.555 ns clock.
 
 ![Floorplan of the routed block](doc/layout.png)
 
@@ -18,6 +20,12 @@ The routed block of release 1.1: the eight grid banks in facing pairs on
 the west edge, the gain memories on the north edge and the control-point
 list on the south edge, with the standard-cell area per 40 um bin and the
 pins by side. The lanes, tracker, error and gain units fill the centre.
+
+![Floorplan of the 180 MHz grade](doc/layout_180.png)
+
+The routed 180 MHz grade (release 1.2, layout run N): the same macros and
+pins in the same places, with denser cells around the clock gates above the
+`clk` pin and at the lanes' east end.
 
 ## Releases
 
@@ -28,10 +36,51 @@ CI takes holds no tags.
 |---|---|---|---|
 | 1.0 | 30350fb | layout run K | not signed off: the release run failed only `mutants` (25 of 30 against 26) |
 | 1.1 | 656774f | frame flag NEW_CONFIGURATION, ECO on the routed 1.0 database | signed off: whole sign-off and release run `SIGNOFF PASS` |
+| 1.2 | 564cac3 | 180 MHz speed grade of 1.1 in the 1.1 outline, layout run N | signed off: whole sign-off of the grade and release run `SIGNOFF PASS`; `make signoff` not completed in one invocation |
 
 ## Status
 
-Release 1.1 (commit 656774f) is **signed off**. Its whole sign-off (run
+Release 1.2, the 180 MHz grade (commit 564cac3, layout run N), is **signed
+off**. Its whole sign-off (run 20, `make signoff-all-grade
+SIGNOFF_FLAGS=--record` on a clean checkout of 564cac3 with `build/` a fresh
+link) ended `SIGNOFF PASS` with 30 checks passed, `frozen` (1.1 pins, pin
+order and outline) among them, and every own check of the grade passed
+beside it. Its release run (run 21, `make signoff-release-grade` in the same
+checkout) ended `SIGNOFF PASS` with 31 checks passed, `lock` and `record`
+among them. `make signoff` over all three layouts was not completed in one
+invocation: two whole runs side by side ran out of memory, and one at a time
+they take about four hours, more than the session had left
+(`runs/11_release_1_2.rst`). The 1.0 and 1.1 halves therefore rest on runs
+12 and 14 of the previous release, whose layouts rebuild byte for byte at
+564cac3 (`runs/10_grade_closure.rst`, section 5), and their own checks passed
+again at 88b39c3. Commits after 564cac3 change only documents and the
+recorded figures.
+
+The targets of the requirements against release 1.2 are given in the
+following table, from run 20 and the grade's own checks in the same
+checkout. Every limit is that of 1.1 but the period.
+
+| Target | Limit | Measured, release 1.2 (180 MHz) | Source |
+|---|---|---|---|
+| Setup at the slow corner, 5.555 ns, 5% OCV, 190 ps | >= 0 ns | +0.159 ns | sign-off `slack` |
+| Hold at the fast corner, 50 ps | >= 0 ns | +0.091 ns | sign-off `slack` |
+| Scan shift at 25 MHz | >= 0 ns | +27.600 ns setup, +0.091 ns hold | sign-off `slack` (mode `shift`) |
+| Full scan | every flop | 12,976 flops on 16 chains of 811 | `make grade-scan-shift`, `make grade-floorplan-check` |
+| Newton iteration | <= 40 cycles | 37 cycles | `make grade-newton-bound` |
+| Clock insertion delay, every sink | <= 3.0 ns | 2.59 ns over 14,670 sinks | `make grade-clock-insertion` |
+| Idle standard-cell power against the workload, at 5.555 ns | <= 15% | 12.50% (8.45 of 67.58 mW, typical) | `make grade-idle-power` |
+| Outline, pins and pin order of 1.1 | frozen | pass; die 4.614 mm2, 62.7% starting and 68.8% final utilization | sign-off `frozen`, `goals`, `make grade-floorplan-check` |
+| Static IR drop per rail | <= 3% | 0.10% | sign-off `ir` |
+| Evaluation latency, west stall | <= 900 cycles, 0 | 719 cycles, 0 | bench figures at 5.555 ns |
+| DRC and LVS | clean | DRC 0, LVS clean | sign-off `drc`, `lvs` |
+| Mutants, all modules / control | 85% / 70% | 86.7% (26 of 30) / 85% (17 of 20) | sign-off `mutants` |
+| Coverage, lines / branches | 90% | 99.8% / 98.9% | sign-off `coverage` |
+
+The grade's before-and-after table against 1.1 is in
+`runs/10_grade_closure.rst`, section 4, and its datasheet in
+`doc/integration.rst`, section 12.
+
+Release 1.1 (commit 656774f) is also **signed off**. Its whole sign-off (run
 14, `make signoff-all-eco` with the ECO's own checks on a clean checkout of
 656774f with `build/` a fresh link) ended `SIGNOFF PASS` with 30 checks
 passed, `frozen` and the ECO's goals among them, and every own check of the
@@ -83,6 +132,17 @@ section 3).
 
 Open items:
 
+- `make signoff` did not run the three layouts in one invocation for
+  release 1.2 (see Status). It now runs one whole run at a time with a
+  four-hour time-out for each.
+- The grade's global route left 11 gcell edges one track over (3 in 1.1);
+  the router cleared them with no DRC marker.
+- The grade's full-load power is 16% above that of 1.1, and its clock tree
+  0.31 ns longer at the slow corner; the chip's tree must allow for the
+  grade's own mean arrival (`doc/integration.rst`, section 12).
+- CI was measured alone at 21 min with 14 of the 15 cores; the fifteenth
+  held one single-threaded DRC process throughout.
+
 - Release 1.0 stays open on `mutants`: 25 of 30 caught against 26 in runs
   10, 11 and 12. Its five survivors (5, 6, 9, 12, 30) change no port in any
   run that the specification allows, for the reasons in `signoff/pending`
@@ -130,13 +190,15 @@ in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model, unit and contract tests, the survivor proofs, the 1.0 and 1.1 benches with coverage and mutants, the 1.0 flow to GDS and the ECO on it, equivalence of the synthesized, routed and ECO netlists, the early and layout sign-off checks of both, the hand-off views and the own checks |
+| `make ci` | the test command: the steps of `.ci/steps` side by side within the machine's cores, with each step's log and time in `build/ci/`. They are the model, unit and contract tests, the survivor proofs, the 1.0 and 1.1 benches with coverage and mutants, the 1.0 flow to GDS, the ECO on it and the 180 MHz grade through routing, equivalence of the synthesized, routed, ECO and grade netlists, the early and layout sign-off checks, the hand-off views and the floorplan and own checks |
 | `make gds` | release 1.0, synthesis to GDS in `build/flow/` (about three minutes) |
 | `make eco-layout` | release 1.1: the patches of `eco/` on a copy of the sources, its synthesis and the ECO on the routed 1.0 database, in `build/eco/` (about two minutes more) |
-| `make views` | hand-off views of release 1.1 in `build/views/` |
-| `make signoff` | the whole sign-off of 1.0 and of its ECO, each with the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make signoff-release`, `make signoff-release-eco` | the sign-off of 1.0 or 1.1 at the release bars |
-| `make readme-picture` | `doc/layout.png` from the ECO's routed DEF |
+| `make grade-gds` | release 1.2: the 1.1 sources at 5.555 ns (`GRADE=180`) in the 1.1 outline, synthesis to GDS in `build/grade180/` (about six minutes) |
+| `make grade-path-groups PATH_STAGE=3_place` | worst slack of the grade by path group at a saved stage |
+| `make views`, `make grade-views` | hand-off views of release 1.1 in `build/views/`, of release 1.2 in `build/grade180/views/` |
+| `make signoff` | the three layouts, then the whole sign-off of 1.0, the ECO and the grade, two at a time, each with its own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-release`, `make signoff-release-eco`, `make signoff-release-grade` | the sign-off of 1.0, 1.1 or 1.2 at the release bars |
+| `make readme-picture`, `make readme-picture-grade` | `doc/layout.png` from the ECO's routed DEF, `doc/layout_180.png` from the grade's |
 
 Make `build/` a link to a folder outside the checkout before a long run;
 every stage redoes itself only when the content of its inputs changes.
@@ -144,11 +206,12 @@ every stage redoes itself only when the content of its inputs changes.
 ## Documents
 
 - `doc/specification.rst`: the block specification, floorplan, clocking and
-  margins, with the release 1.1 ECO in section 14.
+  margins, with the release 1.1 ECO in section 14 and the 180 MHz grade in
+  section 15.
 - `eco/`: the release 1.1 patches of the RTL, model, testbench and design
   description.
 - `doc/interface.rst`: ports, packets, registers and ordering rules.
 - `doc/integration.rst`: notes for chip integration, with the changes from
-  release 1.0 in section 11.
+  release 1.0 in section 11 and the 180 MHz grade in section 12.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/runs.rst`: the table of runs, with a record of each.
