@@ -841,7 +841,7 @@ signoff-release-eco: $(ECO_BUILD)/6_final.gds
 # The 1.0 sources stay as they are. The patches in eco/ are applied to a
 # copy, which is synthesized with the same script and then patched into the
 # routed 1.0 database.
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES   := $(sort $(wildcard eco/new_configuration_*.patch))
 ECO_SOURCES   := $(shell find rtl model tb -type f 2>/dev/null) design.json
 
 .PHONY: eco-source eco-synth
