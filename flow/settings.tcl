@@ -144,8 +144,12 @@ if {$grade ni {160 180}} {
     error "settings: unknown speed grade $grade"
 }
 
-# The 180 MHz grade drops into the 160 MHz outline, so the die, rows and
-# pins come from that layout's DEF instead of the cell area.
+# The 180 MHz grade and the idle power release drop into the 160 MHz
+# outline, so the die, rows and pins come from that layout's DEF instead of
+# the cell area.
+if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
+    set outline_def        $::env(OUTLINE_DEF)
+}
 if {$grade == 180} {
     set outline_def        $::env(OUTLINE_DEF)
     set macro_clock_lead   1.3
