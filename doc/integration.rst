@@ -271,9 +271,21 @@ sign-off of ``shift`` at the slow and fast corners. The chip times
 ``scan_en`` in the same way.
 
 The SDC reference register was chosen nearest the mean clock arrival at all
-three corners together. The Liberty views leave out the input drivers, which
-the chip's own constraints give, because the timing model would otherwise
-count the driver into every arc.
+three corners together.
+
+Each Liberty view is written in a session of its own, which reads the
+routed database, the SPEF and only that corner's cell and SRAM libraries.
+With several corners loaded in one session a view can take another corner's
+figures: the typical and fast views then carry the slow minimum period of
+5.710 ns, and a fast view with slow clock-to-output delays would hide hold
+misses at the chip. The check of ``make views`` therefore requires the first
+entry of every table (smallest input slew and load) to fall from slow to
+typical to fast. The views in ``build/views/`` were written by ``make views``
+on the ECO's routed database (``6_final.odb``, md5 ``fc51283f``) and pass
+that check. Their early clock-to-output delay of ``east_tdata[0]`` is
+2.409 ns at slow, 1.549 ns at typical and 1.061 ns at fast. The Liberty
+views leave out the input drivers, which the chip's own constraints give,
+because the timing model would otherwise count the driver into every arc.
 
 9. Runs
 =======

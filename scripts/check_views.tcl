@@ -158,10 +158,51 @@ if {$failed == $before} {
 # Timing views
 # ----------------------------------------------------------------------------
 
+# First entry of each table, at the smallest input slew and load, keyed by
+# pin, related pin, timing type, group and table. Early times stand in the
+# groups with an sdf_cond.
+proc first_entries {text} {
+    set entries {}
+    set pin ""
+    set arc {}
+    set table ""
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[regexp {^pin\("?([^")]+)"?\)} $line -> pin]} {
+            set arc {}
+        } elseif {[string match "timing()*" $line]} {
+            set arc [dict create related "" type "" group late]
+        } elseif {![dict size $arc]} {
+            continue
+        } elseif {[regexp {^related_pin : "?([^";]+)} $line -> related]} {
+            dict set arc related $related
+        } elseif {[regexp {^timing_type : (\w+)} $line -> type]} {
+            dict set arc type $type
+        } elseif {[string match "sdf_cond*" $line]} {
+            dict set arc group early
+        } elseif {[regexp {^(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> name]} {
+            if {$table ne ""} {
+                error "no values read in $table of $pin"
+            }
+            set table $name
+        } elseif {$table ne "" && [regexp {^values\("([^",]+)} $line -> value]} {
+            set key [list $pin [dict get $arc related] [dict get $arc type] [dict get $arc group] $table]
+            if {[dict exists $entries $key]} {
+                error "table [join $key /] stands twice"
+            }
+            dict set entries $key $value
+            set table ""
+        }
+    }
+    if {$table ne ""} {
+        error "no values read in $table of $pin"
+    }
+    return $entries
+}
+
 # Each corner holds the block as one cell with the netlist's ports and some
-# arcs. A view written with another corner loaded shows in its clock tree
-# delay, which must rise from fast to typical to slow.
-set tree_delays {}
+# arcs.
+set view_entries {}
 foreach corner $corners {
     set name ${top}_$corner.lib
     if {[catch {read_liberty $views/$name} message]} {
@@ -196,22 +237,70 @@ foreach corner $corners {
     if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $text -> tree]} {
         set tree ""
     }
-    if {[llength $missing] || [llength $extra]} {
+    if {[catch {first_entries $text} entries]} {
+        fail $name $entries
+    } elseif {[llength $missing] || [llength $extra]} {
         fail $name "pins differ from the netlist's ports (missing [lrange $missing 0 4], extra [lrange $extra 0 4])"
     } elseif {$arcs == 0} {
         fail $name "no timing arcs"
     } elseif {$tree eq ""} {
         fail $name "no clock tree delay on clk"
     } else {
-        lappend tree_delays $corner $tree
+        dict set view_entries $corner $entries
         puts "PASS $name: [llength $lib_pins] pins, $arcs arc sets, clock tree $tree ns"
     }
 }
-if {[dict size $tree_delays] == 3} {
-    lassign [dict values $tree_delays] slow typical fast
-    if {!($fast < $typical && $typical < $slow)} {
-        fail "timing views" "clock tree delay does not rise from fast to slow ($fast, $typical, $slow ns)"
+
+# A view written with several corners loaded takes slow figures into the
+# fast one, which hides hold misses at the chip. Every delay, transition and
+# check must therefore shrink from slow to typical to fast, compared in
+# magnitude because setup checks can be negative.
+if {[dict size $view_entries] == 3} {
+    set slow_entries    [dict get $view_entries slow]
+    set typical_entries [dict get $view_entries typ]
+    set fast_entries    [dict get $view_entries fast]
+    set unmatched {}
+    set unordered {}
+    set largest 0
+    dict for {key slow} $slow_entries {
+        if {![dict exists $typical_entries $key] || ![dict exists $fast_entries $key]} {
+            lappend unmatched $key
+            continue
+        }
+        set typical [dict get $typical_entries $key]
+        set fast    [dict get $fast_entries $key]
+        if {!(abs($fast) < abs($typical) && abs($typical) < abs($slow))} {
+            lappend unordered "[join $key /] $slow $typical $fast"
+        } elseif {abs($fast) / abs($slow) > $largest} {
+            set largest [expr {abs($fast) / abs($slow)}]
+        }
     }
+    foreach entries [list $typical_entries $fast_entries] {
+        foreach key [dict keys $entries] {
+            if {![dict exists $slow_entries $key]} {
+                lappend unmatched $key
+            }
+        }
+    }
+    set tables [dict size $slow_entries]
+    set output_key [list {east_tdata[0]} clk rising_edge early cell_rise]
+    if {$tables == 0} {
+        fail "timing views" "no tables read"
+    } elseif {[llength $unmatched]} {
+        fail "timing views" "[llength $unmatched] tables not in all three corners, first [join [lindex $unmatched 0] /]"
+    } elseif {[llength $unordered]} {
+        fail "timing views" "[llength $unordered] of $tables tables not faster at fast than typical than slow\
+                              (slow, typical, fast ns), first: [join [lrange $unordered 0 2] {; }]"
+    } elseif {![dict exists $slow_entries $output_key]} {
+        fail "timing views" "no early clock to output arc of east_tdata\[0\]"
+    } else {
+        puts "PASS timing views: $tables tables faster at fast than typical than slow, fast at most\
+              [format %.0f [expr {100 * $largest}]]% of slow, early east_tdata\[0\] clock to output\
+              [dict get $slow_entries $output_key], [dict get $typical_entries $output_key],\
+              [dict get $fast_entries $output_key] ns"
+    }
+} else {
+    fail "timing views" "not every corner could be compared"
 }
 
 # ----------------------------------------------------------------------------
