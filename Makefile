@@ -585,6 +585,9 @@ DESIGN_JSON    ?= design.json
 BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 BENCH_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
+# Power goals of a release, as options of the check
+IDLE_POWER_GOALS ?=
+
 idle-power: layout-netlist $(GATE_MODELS)
 	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(GATE_MODELS) $(NETLIST) $(BENCH_FILES) > $(POWER_DIR)/workload.f
@@ -609,7 +612,8 @@ idle-power: layout-netlist $(GATE_MODELS)
 	            { tail -n 5 $(POWER_DIR)/$${window}_$$corner.rpt; exit 1; }; \
 	    done; \
 	done; \
-	python3 scripts/check_idle_power.py report $(POWER_DIR) --workload-status $$status --layout $(LAYOUT_DEF)
+	python3 scripts/check_idle_power.py report $(POWER_DIR) --workload-status $$status --layout $(LAYOUT_DEF) \
+	    $(IDLE_POWER_GOALS)
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -741,7 +745,8 @@ eco-own-checks:
 grade-own-checks:
 	@$(call run_checks,$(GRADE_OWN_CHECKS))
 
-# Release 1.0, its 1.1 ECO and the 180 MHz grade, each with its own checks.
+# Release 1.0, its 1.1 ECO, the 180 MHz grade and release 1.3, each with its
+# own checks.
 # The layouts are built first; the sign-off runs and the own checks then go
 # side by side as signoff/steps orders them, one whole run at a time within
 # SIGNOFF_CORES.
@@ -751,7 +756,7 @@ SIGNOFF_CORES ?= 18
 SIGNOFF_TIMEOUT_S ?= 14400
 
 signoff:
-	$(MAKE) --no-print-directory gds eco-layout grade-gds eco-lists grade-description
+	$(MAKE) --no-print-directory gds eco-layout grade-gds eco-lists grade-description lp-gds lp-lists
 	python3 scripts/ci_run.py --steps signoff/steps --cores $(SIGNOFF_CORES) --log-dir $(SIGNOFF_OUT)/steps \
 	    --timeout-s $(SIGNOFF_TIMEOUT_S)
 
@@ -990,6 +995,124 @@ signoff-all-grade: $(GRADE_DESIGN)
 
 signoff-release-grade: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --release --out $(SIGNOFF_OUT)/release_180
+
+# ----------------------------------------------------------------------------
+# Release 1.3: idle clock power recovery of release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.3 takes a copy of the patched 1.1 sources with the clock gating
+# patch on top, synthesizes it at 160 MHz and lays it out in its own folder,
+# with the outline and pins of the 1.1 layout.
+LP_DIR     := build/lp
+LP_BUILD   := $(LP_DIR)/flow
+LP_SOURCE  := $(LP_DIR)/source
+LP_DESIGN  := $(LP_SOURCE)/design.json
+LP_LISTS   := $(LP_DIR)/lists
+LP_PATCH   := eco/idle_clock_gating_rtl.patch
+LP_OUTLINE := $(ECO_BUILD)/6_final.def
+LP_CONFIG  := signoff/morecambe_ice_lp.toml
+
+# Idle and full-load standard-cell power at the typical corner, in mW
+LP_IDLE_MAX_MW := 5.0
+LP_FULL_MAX_MW := 60.0
+
+.PHONY: lp-source lp-lists lp-synth lp-equivalence lp-path-groups lp-own-checks lp-views \
+        signoff-function-lp signoff-early-lp signoff-layout-lp signoff-all-lp signoff-release-lp
+
+# The copy holds the 1.1 sources and patches and then the release's patch,
+# so its stamp sums all three.
+lp-source: $(LP_DESIGN)
+
+$(LP_DIR)/source.digest: $(ECO_SOURCES) $(ECO_PATCHES) $(LP_PATCH) FORCE
+	$(call write_digest,)
+
+# The 1.1 description names the files of its own copy, so the release's
+# copy is pointed at itself, and a description that still names other
+# files is refused.
+$(LP_DESIGN): $(LP_DIR)/source.digest | $(ECO_SOURCE)/design.json
+	@rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
+	@cp -r $(ECO_SOURCE)/. $(LP_SOURCE)/
+	@echo "patch $(LP_PATCH)"; patch -s -p1 --forward -d $(LP_SOURCE) < $(LP_PATCH)
+	@find $(LP_SOURCE) -name '*.orig' -delete
+	@sed -i 's|$(ECO_SOURCE)/|$(LP_SOURCE)/|g' $@ $(LP_SOURCE)/tb/*.f
+	@python3 -c 'import json, sys; design = json.load(open("$@")); \
+	    files = design["files"] + design["bench"]["files"] + [design["model"]]; \
+	    other = [name for name in files if not name.startswith("$(LP_SOURCE)/")]; \
+	    sys.exit(f"$@ names files outside the copy: {other}" if other else 0)'
+
+LP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(LP_LISTS)/%.f: tests/*/%.f $(LP_DESIGN)
+	@mkdir -p $(@D)
+	sed 's|^rtl/|$(LP_SOURCE)/rtl/|' $(filter %/$*.f,$^) > $@
+
+lp-lists: $(LP_LISTS)/newton_bound_tb.f $(LP_LISTS)/four_state_tb.f
+
+# Synthesis and layout go through the common stages, whose stamps sum the
+# patched RTL. The floorplan takes the die, rows and pins of the 1.1 layout.
+LP_OPTIONS ?=
+LP_VARS     = GRADE=160 BUILD=$(LP_BUILD) OUTLINE_DEF=$(LP_OUTLINE) LAYOUT_OPTIONS=$(LP_OPTIONS) \
+              RTL_FILES='$(LP_RTL_FILES)'
+
+LP_LAYOUT_TARGETS := floorplan scan power_grid place scan_chains cts global_route route final gds picture \
+                     equivalence-routed
+
+.PHONY: $(addprefix lp-,$(LP_LAYOUT_TARGETS))
+
+lp-synth lp-equivalence: lp-%: lp-source
+	@$(MAKE) --no-print-directory $* $(LP_VARS)
+
+# Layout stages read the outline, so the 1.1 layout is built first.
+$(addprefix lp-,$(LP_LAYOUT_TARGETS)): lp-%: lp-source $(LP_OUTLINE)
+	@$(MAKE) --no-print-directory $* $(LP_VARS)
+
+lp-path-groups:
+	@$(MAKE) --no-print-directory path-groups $(LP_VARS)
+
+# Own checks of the release, on its layout with the patched bench, and with
+# its power goals
+LP_CHECK_VARS = GRADE=160 OUTLINE_DEF=$(LP_OUTLINE) MEASURE=$(LP_DIR)/measure \
+                LAYOUT_DEF=$(LP_BUILD)/6_final.def LAYOUT_SPEF=$(LP_BUILD)/6_final.spef \
+                SCAN_CHAINS=$(LP_BUILD)/scan_chains.txt FLOORPLAN_DEF=$(LP_BUILD)/6_final.def \
+                DESIGN_JSON=$(LP_DESIGN) NEWTON_LIST=$(LP_LISTS)/newton_bound_tb.f \
+                FOUR_STATE_LIST=$(LP_LISTS)/four_state_tb.f FLOORPLAN_ENV='ROUTED_LAYOUT=1' \
+                IDLE_POWER_GOALS='--idle-max-mw $(LP_IDLE_MAX_MW) --full-max-mw $(LP_FULL_MAX_MW)' \
+                LOGS=$(LP_DIR)/measure/logs
+
+LP_OWN_CHECKS := $(addprefix lp-,$(OWN_CHECKS))
+
+.PHONY: $(LP_OWN_CHECKS)
+
+$(LP_OWN_CHECKS): lp-%: lp-lists $(LP_DESIGN)
+	@$(MAKE) --no-print-directory $* $(LP_CHECK_VARS)
+
+lp-own-checks:
+	@$(call run_checks,$(LP_OWN_CHECKS))
+
+# Hand-off views of the release, from its database
+LP_VIEW_VARS = GRADE=160 VIEW_FLOW=$(LP_BUILD) VIEW_DESIGN=$(LP_DESIGN) VIEWS=$(LP_DIR)/views \
+               VIEWS_WORK=$(LP_DIR)/views_work
+
+lp-views: $(LP_DESIGN)
+	@$(MAKE) --no-print-directory views $(LP_VIEW_VARS)
+
+# Sign-off of the release
+signoff-function-lp: $(LP_DESIGN)
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/lp_function
+
+signoff-early-lp: $(LP_DESIGN)
+	signoff run $(LP_CONFIG) --early $(LP_BUILD)/3_place.def --out $(SIGNOFF_OUT)/lp_early
+
+signoff-layout-lp: $(LP_DESIGN)
+	signoff run $(LP_CONFIG) \
+	    --only frozen,placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
+	    --out $(SIGNOFF_OUT)/lp_layout
+
+signoff-all-lp: $(LP_DESIGN)
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/morecambe_ice_lp
+
+signoff-release-lp: $(LP_DESIGN)
+	signoff run $(LP_CONFIG) --release --out $(SIGNOFF_OUT)/release_lp
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -89,7 +89,49 @@ def power_report(path):
     return rows, annotated, unannotated, parasitics
 
 
+# Goals of a release at the typical corner: option, figure and what it bounds
+GOALS = (
+    ("idle_max_mw", "idle_power_typ_mw", "idle"),
+    ("full_max_mw", "busy_power_typ_mw", "full-load"),
+)
+
+
+# A goal whose figure is missing fails like one that is missed.
+def judge_goals(args, found):
+    missed = 0
+    for option, figure, title in GOALS:
+        goal = getattr(args, option)
+        if goal is None:
+            continue
+        value = found.get(figure)
+        if value is None:
+            print(f"FAIL {figure}: no {title} power figure, goal at most {goal:g} mW")
+            missed += 1
+        elif value > goal:
+            print(f"FAIL {figure}: {title} power {value:.3f} mW, goal at most {goal:g} mW")
+            missed += 1
+        else:
+            print(f"PASS {figure} {value:.3f} <= {goal:g}")
+    return missed
+
+
 def report(args):
+    found = {}
+    try:
+        reasons = ratio_report(args, found)
+    except SystemExit:
+        judge_goals(args, found)
+        raise
+    for reason in reasons:
+        print(f"FAIL idle_power_ratio_pct: {reason}")
+    if not reasons:
+        print(f"PASS idle_power_ratio_pct {found['idle_power_ratio_pct']:.2f} <= {args.limit:g}")
+    missed = judge_goals(args, found)
+    if reasons or missed:
+        sys.exit(1)
+
+
+def ratio_report(args, found):
     directory = args.directory
     reasons = []
 
@@ -98,7 +140,9 @@ def report(args):
         reasons.append(f"the workload run on the netlist did not pass (status {args.workload_status})")
 
     # Each window's activity must span the window that the run printed.
-    bounds = [int(value) for value in open(os.path.join(directory, "windows.txt")).read().split()]
+    bounds = [int(value) for value in " ".join(read_lines(os.path.join(directory, "windows.txt"))).split()]
+    if len(bounds) != 4:
+        fail(f"{directory}/windows.txt holds {len(bounds)} bounds, not 4")
     for index, window in enumerate(WINDOWS):
         expected = bounds[2 * index + 1] - bounds[2 * index]
         path = os.path.join(directory, f"{window}.saif")
@@ -125,22 +169,21 @@ def report(args):
         if power["busy"] <= 0:
             fail(f"no workload power at {corner}")
         ratios[corner] = 100.0 * power["idle"] / power["busy"]
+        found[f"busy_power_{corner}_mw"] = 1000 * power["busy"]
+        found[f"idle_power_{corner}_mw"] = 1000 * power["idle"]
         print(f"FIGURE busy_power_{corner}_mw {1000 * power['busy']:.3f}")
         print(f"FIGURE idle_power_{corner}_mw {1000 * power['idle']:.3f}")
         print(f"FIGURE idle_power_ratio_{corner}_pct {ratios[corner]:.2f}")
 
     figure = max(ratios.values())
+    found["idle_power_ratio_pct"] = figure
     print(f"FIGURE idle_power_ratio_pct {figure:.2f}")
     if not os.path.basename(args.layout).startswith("6_final") or parasitics != "extracted":
         reasons.append(f"estimate only: {os.path.basename(args.layout)} with {parasitics} parasitics "
                        f"is not the final layout")
     if figure > args.limit:
         reasons.append(f"idle power is {figure:.2f}% of the workload's, limit {args.limit:g}%")
-    for reason in reasons:
-        print(f"FAIL idle_power_ratio_pct: {reason}")
-    if reasons:
-        sys.exit(1)
-    print(f"PASS idle_power_ratio_pct {figure:.2f} <= {args.limit:g}")
+    return reasons
 
 
 def main():
@@ -153,6 +196,8 @@ def main():
     report_parser.add_argument("--workload-status", type=int, required=True)
     report_parser.add_argument("--layout", required=True)
     report_parser.add_argument("--limit", type=float, default=15.0)
+    report_parser.add_argument("--idle-max-mw", type=float, help="goal for idle power at typ")
+    report_parser.add_argument("--full-max-mw", type=float, help="goal for full-load power at typ")
     args = parser.parse_args()
     if args.command == "windows":
         windows(args)

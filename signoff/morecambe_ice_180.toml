@@ -65,3 +65,50 @@ workload = "test=workload"
 [frozen]
 start = "build/eco/flow/6_final.def"
 keep  = ["pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+
+# East data bit 0 moved by 0.84 um from its place in the 1.1 layout
+[[fault]]
+name    = "moved_east_pin"
+build   = "sed -i 's/+ PLACED ( 2630520 927360 ) N ;/+ PLACED ( 2630520 928200 ) N ;/' build/grade180/flow/6_final.def"
+command = "make grade-floorplan-check"
+says    = "FAIL outline_match"
+needs   = ["build/grade180/flow/6_final.def", "build/eco/flow/6_final.def"]
+
+[[fault]]
+name    = "coarse_gates_test_enabled"
+build   = "python3 tests/cases/coarse_gates_test_enabled.py build/grade180/flow/6_final.def"
+command = "make grade-idle-power"
+says    = "of the workload's, limit 15%"
+needs   = ["build/grade180/flow/6_final.def", "build/grade180/flow/6_final.spef",
+           "build/grade180/flow/scan_chains.txt"]
+
+[[fault]]
+name    = "delayed_clock_root"
+build   = "python3 tests/cases/delayed_clock_root.py build/grade180/flow/6_final.def"
+command = "make grade-clock-insertion"
+says    = "above the limit of 3.00 ns"
+needs   = ["build/grade180/flow/6_final.def", "build/grade180/flow/6_final.spef"]
+
+[[fault]]
+name    = "unstitched_scan_flop"
+build   = "python3 tests/cases/unstitched_scan_flop.py build/grade180/flow/6_final.def build/grade180/flow/scan_chains.txt"
+command = "make grade-scan-shift"
+says    = "do not shift"
+needs   = ["build/grade180/flow/6_final.def", "build/grade180/flow/6_final.spef",
+           "build/grade180/flow/scan_chains.txt"]
+
+[[fault]]
+name    = "slow_reciprocal"
+patch   = "tests/cases/slow_reciprocal.patch"
+command = "make grade-newton-bound"
+says    = "cycles between commits, limit 40"
+
+[[fault]]
+name    = "sequence_without_reset"
+patch   = "tests/cases/sequence_without_reset.patch"
+command = "make grade-four-state"
+says    = "output samples unknown after reset"
