@@ -54,6 +54,9 @@ proc path_group {start end} {
     if {[string match *u_macro/* $end]} {
         return sram_input
     }
+    if {[string match {*gate*.u_cell/GATE} $end]} {
+        return gate_enable
+    }
     if {$start eq "east_tready"} {
         return east_ready
     }
@@ -72,11 +75,14 @@ proc path_group {start end} {
     if {[string match {u_tracker*} $end]} {
         return position_update
     }
+    if {[regexp {^(u_controller|u_packet|u_scheduler|u_grid|result_|config_read_target)} $end]} {
+        return idle_units
+    }
     return other
 }
 
-set groups {sram_read sram_input lane accumulator position_update input_port east_ready output_port
-            scan_enable other}
+set groups {sram_read sram_input gate_enable lane accumulator position_update idle_units input_port
+            east_ready output_port scan_enable other}
 
 set report [open $report_file w]
 puts $report "stage $stage, paths within $window ns of zero, flow margins setup $setup_margin ns hold $hold_margin ns"
@@ -118,5 +124,29 @@ foreach {scene check margin} [list func_slow max $setup_margin shift_slow max $s
             puts $report [format "%-11s %-6s %-16s %9s %8d %8d" $scene $check $group "> $window" 0 0]
         }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Coarse gate enables by name
+# ----------------------------------------------------------------------------
+
+# Enables are launched by registers late in the tree and captured by gates
+# at the root, so each is read on its own, setup slow and hold fast.
+puts $report ""
+puts $report [format "%-40s %9s %9s  %s" gate_enable setup_ns hold_ns launched_by]
+foreach inst [lsort [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]] {
+    set name [get_full_name $inst]
+    if {![string match $coarse_gate_cell $name]} {
+        continue
+    }
+    set pin [get_pins $name/GATE]
+    set setup_path [find_timing_paths -path_delay max -scenes func_slow -to $pin]
+    set hold_path  [find_timing_paths -path_delay min -scenes func_fast -to $pin]
+    if {$setup_path eq "" || $hold_path eq ""} {
+        puts $report [format "%-40s %9s %9s" $name untimed untimed]
+        continue
+    }
+    puts $report [format "%-40s %9.3f %9.3f  %s" $name [get_property $setup_path slack] \
+        [get_property $hold_path slack] [get_full_name [get_property $setup_path startpoint]]]
 }
 close $report
