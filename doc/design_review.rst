@@ -19,7 +19,9 @@ run that showed the fault. Rows E1 to E4 come from a review of release 1.1's
 change, frame flag NEW_CONFIGURATION (Interface Datasheet, section 8.7),
 against its RTL patch. Rows G1 to G4 come from a review of the 180 MHz
 grade's plan against the release 1.1 records (Block Specification, section
-15). Each finding is listed in the following table with
+15). Rows P1 to P5 come from a review of release 1.3's idle power plan
+against the run K power views and the RTL of the units that run in idle
+(Block Specification, section 16). Each finding is listed in the following table with
 its failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -183,6 +185,36 @@ or run that covers it.
 |        | clock from the design description, which   |            | ``clk`` at 5.555 ns, and the own       | and ``ir``, ``idle-power``     |
 |        | would run them at 6.25 ns against the      |            | power checks pass its period to the    | check of the grade             |
 |        | grade's 5.555 ns.                          |            | bench.                                 |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| P1     | Downsizing for busy power down to the 0.15 | high       | No downsizing was needed: full load is | sign-off ``slack`` of runs 24  |
+|        | ns flow margin reads about -0.04 ns at     |            | below the 1.1 figure without it. Any   | and 25; no cell downsized      |
+|        | sign-off, since sign-off read paths up to  |            | recovery stops at 0.2 ns of flow slack | (runs record 13)               |
+|        | 0.19 ns worse than the flow (run D).       |            | and leaves the two loops and port      |                                |
+|        |                                            |            | paths alone.                           |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| P2     | Busy goals with no margin fail on layout   | high       | Goals at 1.1 plus 3%: full load at     | ``goals`` of the release's     |
+|        | spread alone (about 3% between runs I and  |            | most 60.0 mW typical, ``power_mw`` at  | configuration, the             |
+|        | K), and the gating adds busy load.         |            | most 52.0.                             | ``lp-idle-power`` check        |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| P3     | A load rule of ``west_tvalid`` and a free  | high       | The output register loads on           | ``+test=config`` and           |
+|        | slot leaves a held header in the output    |            | ``output_load`` and (``skid_valid`` or | ``+test=bad_packets`` on the   |
+|        | register when it drains, so a one-word     |            | ``input_fire``), the skid register on  | patched sources, the skid      |
+|        | WRITE writes the header as its data.       |            | ``input_fire`` and not                 | property of ``gate-checks``    |
+|        |                                            |            | ``output_load``.                       |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| P4     | A register-level lockstep against 1.1      | high       | Per gate, a property from reset that   | ``gate-checks`` in CI          |
+|        | cannot tell a wrong enable from registers  |            | every register behind a closed gate    |                                |
+|        | without a load enable, the skid data and   |            | keeps its value or is unread by its    |                                |
+|        | the reset at edge 2.                       |            | valid bit, reset values at edge 2      |                                |
+|        |                                            |            | required, and a port and               |                                |
+|        |                                            |            | valid-qualified comparison with 1.1;   |                                |
+|        |                                            |            | both seen to fail on an enable stuck   |                                |
+|        |                                            |            | at 0 and one a cycle late.             |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| P5     | The 3.5 mW idle estimate ignores the       | low        | A clock-tree trial before closure; the | run 22 (1.73 mW idle), the     |
+|        | running sinks in the west grid column, 2   |            | grid read pipeline went behind its own | ``lp-idle-power`` check        |
+|        | mm from the ``clk`` pin.                   |            | gate, so the column keeps only the     |                                |
+|        |                                            |            | write stage of the next copy.          |                                |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 
 The tests named ``+test=NAME`` are runs of the self-checking testbench. The

@@ -1089,3 +1089,117 @@ The layout tool's own options for the last two rows are listed in
 judges the read paths with the lead as latency on the macro clock pins, and
 ``scan_en`` paths in ``shift`` only (Design Review, G3). Its reports by path
 group at each stage are the gate for detailed routing.
+
+16. Release 1.3 Idle Clock Gating
+=================================
+
+16.1 Scope
+----------
+
+Release 1.3 is the function of release 1.1 at 160 MHz with less clock power
+in idle. Its testbench, model, design description and ``LANES`` = 2 are those
+of 1.1, and it replaces the 1.1 block on the chip with the same outline, rows,
+pins, pin order and supply pins. The RTL is the patched 1.1 copy of section 14
+with one more patch, ``eco/idle_clock_gating_rtl.patch``, which changes clock
+gating only. It is built in ``build/lp`` by the ``lp-*`` targets and judged by
+``signoff/morecambe_ice_lp.toml``, whose limits equal those of 1.1.
+
+In release 1.1 the trunk of the tree runs in idle to every sink that no coarse
+gate covers. These are the registers of the packet unit, the evaluation
+controller, the stencil scheduler, the grid read pipeline and the top level,
+and the fine gates of their register groups, about 800 sinks spread over the
+die. Release 1.3 puts the part of these units that holds still in idle behind
+five new coarse gates at the root, and lets only the registers that must see
+the next beat, packet or reset stay on the running trunk.
+
+16.2 Gates and enables
+----------------------
+
+The new gates are ``ice_clock_gate`` instances beside the other coarse gates
+above the ``clk`` pin, with ``scan_en`` as test enable. Their enables are
+registers at the top level, given in the following table with the registers
+behind each gate in the synthesized netlist (fine gates are counted with the
+registers that they clock).
+
+===================== ================== =========================== ========= ===========================================
+Gate                  Gated clock        Enable                      Registers Registers behind the gate
+===================== ================== =========================== ========= ===========================================
+``u_controller_gate`` ``controller_clk`` ``evaluation_clock_enable`` 742       controller issue, list, reference, result,
+                                                                               flag, event, ownership and lane counters
+``u_scheduler_gate``  ``scheduler_clk``  ``evaluation_clock_enable`` 194       the whole stencil scheduler
+``u_read_gate``       ``read_clk``       ``evaluation_clock_enable`` 541       grid read pipeline (stages, bank words,
+                                                                               stencil bus)
+``u_result_gate``     ``result_clk``     ``evaluation_clock_enable`` 201       top-level lane result merge
+``u_packet_gate``     ``packet_clk``     ``packet_clock_enable``     502       packet unit frame path, configuration
+                                                                               access, read-back path, configuration
+                                                                               registers, ``config_read_target``
+===================== ================== =========================== ========= ===========================================
+
+``evaluation_clock_enable`` loads the controller's request, which is high when
+the next phase is not idle or a grid copy will be committed in the next
+cycle. ``packet_clock_enable`` loads the packet unit's request, which is high
+when a beat enters the west skid buffer, a beat is at the parser or was in
+either of the two cycles before, or a read-back is open or has words in its
+pipeline. Both enables are set while ``rst_n`` or the internal reset is low.
+
+Only the following registers keep a running clock in idle.
+
+===================== ==================================================================
+Unit                  Registers
+===================== ==================================================================
+west skid buffer      ``input_ready``, ``output_valid``, ``skid_valid``
+packet unit           parser state, discard flag, frame and memory strobes,
+                      ``configuration_open``, read-back credits, status flags, beat history
+controller            copy states, fill and oldest copy, read copy, phase, configuration
+                      tail, notice flag, NEW_CONFIGURATION flag, every coarse enable
+top level             reset register, ``evaluation_clock_enable``,
+                      ``packet_clock_enable``
+grid buffer           ``write_pending`` of the copy that the next frame takes, behind its
+                      write gate
+===================== ==================================================================
+
+16.3 Opening and closing
+------------------------
+
+An enable set at one edge opens its gate for the next edge. The cycle at which
+each gate opens is given in the following table, with edges numbered from the
+event named.
+
+============ ======================================================= =========================================
+Event        Evaluation gates                                        Packet gate
+============ ======================================================= =========================================
+reset        ``rst_n`` sampled low at edge 1 sets both enables, so   as the evaluation gates
+             the gates pass edge 2 and every register behind them
+             takes the internal reset there, as on the running
+             clock of 1.1. They stay open up to the first edge at
+             which the internal reset is sampled high.
+frame        ``frame_commit`` at edge c commits the copy at edge     the first beat entering the skid buffer at
+             c + 1, and the enable is set at the same edge, so the   edge b sets the enable at b, so the gate
+             gates pass edge c + 2, the first at which the start     passes edge b + 1, the first at which the
+             can be sampled                                          parser can take the beat
+packet       not opened (configuration waits for idle)               as for a frame, from the header's beat
+read-back    not opened                                              opened by the READ header's beat and held
+                                                                     until the last word has left the packet
+                                                                     unit
+============ ======================================================= =========================================
+
+The evaluation gates close after the edge at which the controller returns to
+idle with no committed copy, by which time the scheduler, the grid read
+pipeline and the result merge have been still for the whole gain phase. The
+packet gate closes three edges after the last beat has left the parser, when
+the memory access strobes and ``config_read_target`` have settled, unless a
+read-back is still open. No transfer waits for a gate, so the west stall and
+the evaluation latency are those of 1.1.
+
+16.4 West skid buffer
+---------------------
+
+The upstream block may drive ``west_tdata`` while ``west_tvalid`` is low, so
+in release 1.1 the west skid buffer's 132 data registers changed in idle. In
+1.3 the output register loads when it loads a beat (``output_load`` and
+``skid_valid`` or ``input_fire``), which includes the beat that drains from
+the skid slot, and the skid register loads when a beat goes into the slot
+(``input_fire`` and not ``output_load``). Synthesis puts both groups behind
+fine gates, whose enables come from ``west_tvalid`` within the west input
+budget. The east skid buffer keeps the 1.1 loads, so ``east_tdata`` is
+unchanged at the pins.
