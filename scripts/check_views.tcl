@@ -252,9 +252,10 @@ foreach corner $corners {
 }
 
 # A view written with several corners loaded takes slow figures into the
-# fast one, which hides hold misses at the chip. Every delay, transition and
-# check must therefore shrink from slow to typical to fast, compared in
-# magnitude because setup checks can be negative.
+# fast one, which hides hold misses at the chip. Every delay and transition
+# must therefore shrink from slow to typical to fast. A setup or hold check
+# at a port is the data delay less the clock latency to the first register
+# or gate, so it need not shrink, and must only differ from the slow one.
 if {[dict size $view_entries] == 3} {
     set slow_entries    [dict get $view_entries slow]
     set typical_entries [dict get $view_entries typ]
@@ -262,6 +263,7 @@ if {[dict size $view_entries] == 3} {
     set unmatched {}
     set unordered {}
     set largest 0
+    set checks 0
     dict for {key slow} $slow_entries {
         if {![dict exists $typical_entries $key] || ![dict exists $fast_entries $key]} {
             lappend unmatched $key
@@ -269,10 +271,15 @@ if {[dict size $view_entries] == 3} {
         }
         set typical [dict get $typical_entries $key]
         set fast    [dict get $fast_entries $key]
-        if {!(abs($fast) < abs($typical) && abs($typical) < abs($slow))} {
+        if {[string match *_constraint [lindex $key end]]} {
+            incr checks
+            if {$fast == $slow} {
+                lappend unordered "[join $key /] $slow $typical $fast"
+            }
+        } elseif {!($fast < $typical && $typical < $slow)} {
             lappend unordered "[join $key /] $slow $typical $fast"
-        } elseif {abs($fast) / abs($slow) > $largest} {
-            set largest [expr {abs($fast) / abs($slow)}]
+        } elseif {$slow > 0 && $fast / $slow > $largest} {
+            set largest [expr {$fast / $slow}]
         }
     }
     foreach entries [list $typical_entries $fast_entries] {
@@ -289,12 +296,14 @@ if {[dict size $view_entries] == 3} {
     } elseif {[llength $unmatched]} {
         fail "timing views" "[llength $unmatched] tables not in all three corners, first [join [lindex $unmatched 0] /]"
     } elseif {[llength $unordered]} {
-        fail "timing views" "[llength $unordered] of $tables tables not faster at fast than typical than slow\
-                              (slow, typical, fast ns), first: [join [lrange $unordered 0 2] {; }]"
+        fail "timing views" "[llength $unordered] of $tables tables not faster at fast than typical than slow,\
+                              or checks equal at fast and slow (slow, typical, fast ns), first:\
+                              [join [lrange $unordered 0 2] {; }]"
     } elseif {![dict exists $slow_entries $output_key]} {
         fail "timing views" "no early clock to output arc of east_tdata\[0\]"
     } else {
-        puts "PASS timing views: $tables tables faster at fast than typical than slow, fast at most\
+        puts "PASS timing views: [expr {$tables - $checks}] delay tables faster at fast than typical than slow\
+              and $checks check tables other at fast than at slow, fast delays at most\
               [format %.0f [expr {100 * $largest}]]% of slow, early east_tdata\[0\] clock to output\
               [dict get $slow_entries $output_key], [dict get $typical_entries $output_key],\
               [dict get $fast_entries $output_key] ns"
