@@ -279,8 +279,11 @@ With several corners loaded in one session a view can take another corner's
 figures: the typical and fast views then carry the slow minimum period of
 5.710 ns, and a fast view with slow clock-to-output delays would hide hold
 misses at the chip. The check of ``make views`` therefore requires the first
-entry of every table (smallest input slew and load) to fall from slow to
-typical to fast. The views in ``build/views/`` were written by ``make views``
+entry of every delay and transition table (smallest input slew and load) to
+fall from slow to typical to fast, and that of every setup and hold check to
+differ at fast from slow. A port's check is the data delay less the clock
+latency to the first register or gate, so it need not fall with the corner
+(``east_tready`` of release 1.3 reads -0.113, -0.092 and -0.095 ns). The views in ``build/views/`` were written by ``make views``
 on the ECO's routed database (``6_final.odb``, md5 ``fc51283f``) and pass
 that check. Their early clock-to-output delay of ``east_tdata[0]`` is
 2.409 ns at slow, 1.549 ns at typical and 1.061 ns at fast. The Liberty
@@ -403,3 +406,67 @@ The grade's scan chains hold 811 flops each (810 to 812 in 1.1), and its
 smallest hold slack at the fast corner is +0.091 ns. The IR drop and the
 power of the sign-off check are those of the grade's whole sign-off run
 (README, release table).
+
+13. Release 1.3 Idle Clock Gating
+=================================
+
+Release 1.3 is release 1.1 with five more coarse clock gates that stop in
+idle (Block Specification, section 16). It has the function, port timing
+budgets, pins, pin places, pin order, outline and TopMetal1 supply pins of
+release 1.1, so a chip built for 1.1 takes it with no change to routing,
+constraints or stream partners. Its hand-off files come from ``make
+lp-views`` in ``build/lp/views`` with the names and checks of section 8,
+written from its routed database (layout run P) and tested with the 1.1
+bench.
+
+The clock arrival of release 1.3 against release 1.1 is given in the
+following table, from the clock-insertion checks on each routed database
+with its SPEF at the slow corner (one arrival for each sink, without
+derates) and from the clock tree arcs of the Liberty views. It was measured
+at the slow corner only.
+
+========================== ============ ============ ===========
+Figure                     Release 1.1  Release 1.3  Change
+========================== ============ ============ ===========
+registers, earliest        1.795 ns     1.824 ns     +0.029 ns
+registers, mean            2.081 ns     1.930 ns     -0.151 ns
+registers, latest          2.270 ns     2.046 ns     -0.224 ns
+macro clock pins, mean     1.258 ns     1.084 ns     -0.174 ns
+clock gates, earliest      0.329 ns     0.027 ns     -0.302 ns
+Liberty max, slow          2.004 ns     1.891 ns     -0.113 ns
+Liberty max, typical       1.296 ns     1.214 ns     -0.082 ns
+Liberty max, fast          0.912 ns     0.831 ns     -0.081 ns
+========================== ============ ============ ===========
+
+The tree of 1.3 is about 0.15 ns shorter, because fewer sinks hang on the
+running trunk and all 16 coarse gates stand at the root above the ``clk``
+pin. The chip's tree must take the mean register arrival of 1.3 as the
+insertion delay of the block's ``clk`` pin, and so deliver ``clk`` about
+0.15 ns later than for 1.1. A chip balanced for 1.1 gains that much hold
+margin on paths into the block and loses it on paths out of it.
+
+The power of the workload windows is given in the following table in mW,
+measured as in section 7.
+
+=========== ========= ============== ========== ============== ======== ===============
+Window      Corner    Clock network  Registers  Combinational  Macros   Standard cells
+=========== ========= ============== ========== ============== ======== ===============
+full load   typical   17.982         17.305     21.509         4.707    56.796
+full load   slow      14.014         14.758     16.997         3.728    45.770
+idle        typical   1.499          0.218      0.014          0.002    1.731
+idle        slow      1.182          0.208      0.063          0.013    1.453
+=========== ========= ============== ========== ============== ======== ===============
+
+Idle standard-cell power falls from 7.374 to 1.731 mW at the typical
+corner, and full load from 58.302 to 56.796 mW, of which the clock network
+gives 1.398 mW. The cycles in which each new gate is closed within the
+full-load window were not counted, so that share is not split by gate. Idle is 3.05% of full load at the
+typical corner and 3.17% at the slow corner. In idle 61 registers see a
+clock (308 in 1.1), and the trunk from ``clk`` to the coarse gates has 73
+buffers (188 in 1.1).
+
+The scan chains hold 811 or 812 flops each, 12,980 in all, since synthesis
+of the patched RTL gave four more flops than 1.1, the two new enables among
+them. The netlist therefore differs from 1.1 in cells, nets and scan order,
+and the chip's test patterns must be generated from the 1.3 netlist.
+
