@@ -1203,3 +1203,40 @@ the skid slot, and the skid register loads when a beat goes into the slot
 fine gates, whose enables come from ``west_tvalid`` within the west input
 budget. The east skid buffer keeps the 1.1 loads, so ``east_tdata`` is
 unchanged at the pins.
+
+16.5 Idle Power
+---------------
+
+The idle figure of release 1.1 is 7.374 mW of standard-cell power at the
+typical corner (``eco-idle-power``, run 14), of which the clock network takes
+6.288 mW. The running trunk from ``clk`` to the coarse gates and to about 800
+sinks gave 4.376 mW of it, with 188 buffers. The goal of 1.3 is at most
+5.0 mW in idle and at most 60.0 mW under the workload at the typical corner,
+and at most 52.0 mW for the sign-off's ``power_mw``.
+
+Moving the sinks behind the new gates was expected to leave the trunk only
+the 16 coarse gates at the root and about 60 running registers. The figures
+by part that followed are given in the following table, at the typical
+corner over the idle window of the workload run, from the 1.1 layout (run
+14), the clock-tree trial (run 22) and the routed 1.3 layout (run 23, layout
+P), each with its extracted parasitics.
+
+==================== =========== =========== =========== ===========
+Part                 1.1, mW     Run 22, mW  Run 23, mW  Cells, 1.3
+==================== =========== =========== =========== ===========
+trunk                4.376       1.093       1.093       73
+gates                1.265       0.148       0.148       59
+buffers behind gates 0.646       0.255       0.255       12
+registers            1.062       0.209       0.209       61
+clock network        7.349       1.705       1.705       205
+standard cells       7.374       1.731       1.731
+==================== =========== =========== =========== ===========
+
+The clock network of this table counts the cells that the clock reaches in
+idle, so it differs from the clock column of the power reports (1.499 mW in
+run 23), which counts clock nets and clock cells only. Run 23 is the
+release's own build from the trial's sources and settings, and its figures
+equal those of run 22 in every part (``scripts/idle_clock_parts.py`` on the
+cell power table of ``make lp-views``). The remaining 1.73 mW is the
+trunk to the root gates (1.09 mW) and the running registers with their
+fine gates.
