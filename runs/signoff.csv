@@ -53,3 +53,21 @@ morecambe_ice_eco,setup_slack_ns,0.482288
 morecambe_ice_eco,synth_cells,105900
 morecambe_ice_eco,timed_endpoints,56089
 morecambe_ice_eco,wire_length_um,6.37079e+06
+morecambe_ice_lp,bench_busy_end_ns,52834
+morecambe_ice_lp,bench_busy_start_ns,3756
+morecambe_ice_lp,bench_eval_latency_cycles,719
+morecambe_ice_lp,bench_idle_end_ns,72863
+morecambe_ice_lp,bench_idle_start_ns,54113
+morecambe_ice_lp,bench_west_stall_cycles,0
+morecambe_ice_lp,cell_area_um2,1.96989e+06
+morecambe_ice_lp,core_area_um2,4.42613e+06
+morecambe_ice_lp,die_area_um2,4.61435e+06
+morecambe_ice_lp,excepted_endpoints,0
+morecambe_ice_lp,exceptions,1
+morecambe_ice_lp,hold_slack_ns,0.049344
+morecambe_ice_lp,period_ns,6.25
+morecambe_ice_lp,power_mw,47.4069
+morecambe_ice_lp,setup_slack_ns,0.387754
+morecambe_ice_lp,synth_cells,105614
+morecambe_ice_lp,timed_endpoints,56115
+morecambe_ice_lp,wire_length_um,6.48163e+06
