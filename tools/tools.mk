@@ -78,6 +78,7 @@ EQUIV_WALL_S    ?= 3600
 EQUIV_JOB        := tools/equivalence.yaml
 EQUIV_ROUTED_JOB := tools/equivalence_routed.yaml
 EQUIV_ECO_JOB    := tools/equivalence_eco.yaml
+EQUIV_LAYOUT_JOB := tools/equivalence_layout.yaml
 EQUIV_RUN        = $(EQUIVALENCE_TOOL) --config
 
 # $(call EQUIV_REFERENCE,TOP,PARAMETERS,LIBERTY_FILES,OUTPUT,FINDINGS,SOURCES[,REMOVED_PORTS])
