@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tests/gates/gates.mk
 
 # ----------------------------------------------------------------------------
 # Design
@@ -96,7 +97,7 @@ endef
 FORCE:
 
 .PHONY: all synth floorplan scan power_grid place scan_chains cts global_route route final gds \
-        picture floorplan-check equivalence lanes versions clean-flow views equivalence-routed path-groups
+        picture floorplan-check equivalence lanes versions clean-flow views equivalence-routed equivalence-layout path-groups
 
 all: gds
 
@@ -446,6 +447,26 @@ equivalence-routed: $(BUILD)/6_final.odb $(EQUIV_ROUTED_JOB) flow/equivalence_ne
 	     -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 	     $(EQUIV_ROUTED_JOB) > $(EQUIV_ROUTED_DIR)/job.yaml
 	$(call logged,equivalence_routed,(cd $(EQUIV_ROUTED_DIR) && $(EQUIV_RUN) job.yaml))
+
+# The routed netlist against the synthesized one, the second step of a
+# two-step proof with the equivalence target above. The scan outputs are
+# taken off both, and the synthesized netlist keeps them as wires.
+EQUIV_LAYOUT_DIR = $(realpath $(BUILD))/equivalence_layout
+
+equivalence-layout: $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(EQUIV_LAYOUT_JOB) flow/equivalence_netlist.tcl
+	@rm -rf $(EQUIV_LAYOUT_DIR) && mkdir -p $(EQUIV_LAYOUT_DIR)/inputs $(LOGS)
+	$(call logged,equivalence_layout_netlist,env NETLIST_FILE=$(EQUIV_LAYOUT_DIR)/inputs/netlist.v \
+	    REMOVED_PORTS='$(SCAN_OUTPUTS)' $(LAYOUT_RUN) flow/equivalence_netlist.tcl)
+	@sed -e '/^module $(TOP)(/,/);/s/, *$(SCAN_OUTPUTS));/);/' \
+	     -e 's/^\( *\)output \(\[[0-9]*:0\] \)\{0,1\}$(SCAN_OUTPUTS);/\1wire \2$(SCAN_OUTPUTS);/' \
+	     $(BUILD)/1_synth.v > $(EQUIV_LAYOUT_DIR)/inputs/golden.v
+	@if grep -qE '^ *output .*$(SCAN_OUTPUTS);|, *$(SCAN_OUTPUTS)\);' $(EQUIV_LAYOUT_DIR)/inputs/golden.v; then \
+	    echo "FAIL $(SCAN_OUTPUTS) is still a port of the synthesized netlist"; exit 1; fi
+	@: > $(EQUIV_LAYOUT_DIR)/inputs/empty.boxes
+	@sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	     -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	     $(EQUIV_LAYOUT_JOB) > $(EQUIV_LAYOUT_DIR)/job.yaml
+	$(call logged,equivalence_layout,(cd $(EQUIV_LAYOUT_DIR) && $(EQUIV_RUN) job.yaml))
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -1059,7 +1080,7 @@ LP_VARS     = GRADE=160 BUILD=$(LP_BUILD) OUTLINE_DEF=$(LP_OUTLINE) LAYOUT_OPTIO
               RTL_FILES='$(LP_RTL_FILES)'
 
 LP_LAYOUT_TARGETS := floorplan scan power_grid place scan_chains cts global_route route final gds picture \
-                     equivalence-routed
+                     equivalence-routed equivalence-layout
 
 .PHONY: $(addprefix lp-,$(LP_LAYOUT_TARGETS))
 
