@@ -198,9 +198,9 @@ or run that covers it.
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 | P3     | A load rule of ``west_tvalid`` and a free  | high       | The output register loads on           | ``+test=config`` and           |
 |        | slot leaves a held header in the output    |            | ``output_load`` and (``skid_valid`` or | ``+test=bad_packets`` on the   |
-|        | register when it drains, so a one-word     |            | ``input_fire``), the skid register on  | patched sources, the skid      |
-|        | WRITE writes the header as its data.       |            | ``input_fire`` and not                 | property of ``gate-checks``    |
-|        |                                            |            | ``output_load``.                       |                                |
+|        | register when it drains, so a one-word     |            | ``input_fire``), the skid register on  | patched sources, and the       |
+|        | WRITE writes the header as its data.       |            | ``input_fire`` and not                 | lockstep comparison of         |
+|        |                                            |            | ``output_load``.                       | ``gate-checks`` (not proved)   |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 | P4     | A register-level lockstep against 1.1      | high       | Per gate, a property from reset that   | ``gate-checks`` in CI          |
 |        | cannot tell a wrong enable from registers  |            | every register behind a closed gate    |                                |

@@ -1204,7 +1204,7 @@ fine gates, whose enables come from ``west_tvalid`` within the west input
 budget. The east skid buffer keeps the 1.1 loads, so ``east_tdata`` is
 unchanged at the pins.
 
-16.5 Idle Power
+16.5 Idle power
 ---------------
 
 The idle figure of release 1.1 is 7.374 mW of standard-cell power at the
@@ -1240,3 +1240,132 @@ equal those of run 22 in every part (``scripts/idle_clock_parts.py`` on the
 cell power table of ``make lp-views``). The remaining 1.73 mW is the
 trunk to the root gates (1.09 mW) and the running registers with their
 fine gates.
+
+16.6 Gate checks
+----------------
+
+``make gate-checks`` checks the five idle-off gates of release 1.3 against
+their rule: while a gate is closed, every register behind it keeps its value,
+or is one of the registers named with the valid bit that keeps it unread
+until it loads again, and every register with a reset takes its reset value
+at edge 2 of a reset. Each gate gets a formal proof of that rule, and the
+patched sources run in lockstep with the 1.1 sources in a comparison
+testbench. Both checks run once more on two mutants of each gate, its enable
+stuck at 0 and its enable one cycle late, and each must fail on every mutant.
+The target takes ``lp-source`` and ``eco-source``, writes only under
+``build/gates``, prints one row for each check, gate and design, and exits
+non-zero on a failed, undecided or unreadable check or on a missing tool.
+The sources are in ``tests/gates``.
+
+The proofs run on a flattened model of the RTL in which each coarse gate is
+the load enable of the registers that it clocks, which is what a latched
+gate with a registered enable does. The model is built with yosys, and sby
+proves it with Yices or ABC. ``scan_en`` is held at 0, every reset lasts at
+least the minimum of 8 cycles from power-up on, and every other input is
+free, so the stream handshakes are not assumed to follow their protocol.
+Datapath registers (lane products and weights, grid and stencil words, flux
+values, memory read words) are free values in every cycle. A free register
+behind the gate under proof keeps its check, which then holds only if the
+register does not load at all while the gate is closed. The registers named
+with a valid bit are the packet unit's read-back stages and
+``config_read_target`` (valid ``stage_valid``), the scheduler's delivery
+beats (valid ``delivery_load``) and the grid read stages (valid
+``stage_valid``).
+
+The evaluation gates close only when the controller is idle with no copy
+committed, so their proofs need the stencil pipeline to be empty then. The
+model records the age, lane and tag of each point accepted by the scheduler
+in the last 24 cycles, and 88 invariants tie every stage of the scheduler,
+the grid read pipeline, both lanes, the result merge, the tracker searches
+and the controller's counters to that record. The invariants are proved
+together with each gate's rule by k-induction of depth 3. They are written
+for ``LANES`` = 2 and the present stage latencies. The packet gate's rule is
+proved by PDR without invariants. The results are given in the following
+table, with times at 4 threads.
+
+===================== ========== ========== =============================== ======= ========
+Gate                  Registers  Assertions Method                          Result  Seconds
+===================== ========== ========== =============================== ======= ========
+``u_packet_gate``     32 (502)   44         PDR                             proved  15
+``u_controller_gate`` 50 (742)   76         k-induction 3, 88 invariants    proved  27
+``u_scheduler_gate``  30 (194)   41         k-induction 3, 88 invariants    proved  19
+``u_read_gate``       10 (541)   12         k-induction 3, 88 invariants    proved  21
+``u_result_gate``     8 (201)    9          k-induction 3, 88 invariants    proved  17
+===================== ========== ========== =============================== ======= ========
+
+The comparison testbench runs release 1.3 and a copy of the 1.1 sources with
+renamed modules side by side, with the flattened model of 1.3 beside them
+carrying the same rule and invariants as run-time checks. It compares
+``west_tready``, ``east_tvalid`` and ``scan_out`` in every cycle and the east
+data, last and user bits while either design's ``east_tvalid`` is high. It
+compares each register behind the new gates in every cycle from edge 2 of
+the first reset, the valid-qualified registers and the west skid buffer's
+data registers while their valid bit is set in either design. The west
+source drives random data while ``west_tvalid`` is low. A survey pass runs
+ten episodes from a reset: one frame, register writes, gain writes,
+read-backs under east back-pressure, a NOP, a header held behind an
+evaluation, a result under back-pressure, four back-to-back frames, bad
+packets and a read-back followed by a frame. It records 39 gate closings, 21
+of ``packet_clock_enable`` and 18 of ``evaluation_clock_enable``, including
+those that follow each reset. The injection pass then repeats each episode
+once for each closing, each offset of 0 to 8 cycles from the first edge that
+the gate holds back, and each of five injections: a minimum reset followed by
+a NOP and a read-back, or the first beat of a frame, a register write, a
+read-back or a NOP. Eight further runs start release 1.3 from random
+two-state values with every reset register behind the new gates away from its
+reset value, as at power-up, and compare it with 1.1 from there.
+
+============================== ==========================================
+Figure                         Value
+============================== ==========================================
+trials, injection pass         1,755 (3.24 million cycles)
+injections made                1,611
+injections skipped             144 packet starts at closings where a packet
+                               of the episode was still on the port (the
+                               held header, and frames arriving during an
+                               evaluation); every offset and kind is
+                               covered at other closings of the same enable
+mismatches against 1.1         0
+rule and invariant violations  0
+west stall, back-to-back       0 cycles over four frames
+random power-up starts         8, no mismatch
+============================== ==========================================
+
+The mutants are copies of the patched sources in ``build/gates/mutants``.
+Every check failed on every mutant, as the following table shows. A late
+enable differs from release 1.3 in normal operation only where a register
+behind the gate must load in the first cycle after the gate opens. That is
+the case for the packet unit at a first beat and for the controller at the
+start of an evaluation. The scheduler, the grid read pipeline and the result
+merge have nothing to load then, so their late mutants show only at a reset
+from a state in which the late enable is low, when their registers take the
+reset at edge 3 in place of edge 2.
+
+=============== ======== ============================================== =================================================
+Gate            Enable   Proof                                          Comparison
+=============== ======== ============================================== =================================================
+packet          stuck 0  counterexample at power-up                     register mismatch after the first reset
+packet          late     counterexample at power-up                     ``frame_beat`` misses the first beat of a frame
+controller      stuck 0  counterexample at power-up                     register mismatch after the first reset
+controller      late     counterexample at power-up                     ``tracker_start`` missed at the evaluation start
+scheduler       stuck 0  counterexample at power-up                     register mismatch after the first reset
+scheduler       late     counterexample at power-up                     ``beat`` not reset at edge 2 of a trial reset,
+                                                                        and in 3 of 8 power-up starts
+read            stuck 0  counterexample at power-up                     register mismatch after the first reset
+read            late     counterexample at power-up                     ``stage_valid`` in 3 of 8 power-up starts only
+result          stuck 0  counterexample at power-up                     register mismatch after the first reset
+result          late     counterexample at power-up                     ``result_valid`` in 2 of 8 power-up starts only
+=============== ======== ============================================== =================================================
+
+The whole target took 213 s at 4 threads (``GATES_THREADS=4``) and 448 s at
+its default of 2 threads, which CI uses. Each proof took 15 to 27 s and each
+mutant proof 10 to 16 s, the comparison of release 1.3 42 s and that of a
+mutant 8 to 35 s.
+
+The checks leave some things open. The clock gate cell itself is not in the
+model, and scan shift is not checked. The valid bits are named from the RTL,
+so the proofs do not show that a register is unread while its valid bit is
+low; the comparison shows it only for its own stimulus. The late mutants of
+the read and result gates are seen by the comparison only from random
+power-up starts, in the seeds given. The west skid buffer's new load rule is
+compared with 1.1 while its valid bits are set, and is not proved.

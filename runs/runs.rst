@@ -39,10 +39,18 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 19  507ae33    sign-off    2          +0.159  0        +.091 11       n/a   2.06       11_release_1_2.rst
 20  564cac3    sign-off    2          +0.159  0        +.091 11       0     2.06       11_release_1_2.rst
 21  564cac3    release     2          +0.159  0        +.091 11       0     2.06       11_release_1_2.rst
+22  f7bcf06    GDS (O)     2          +0.433  0        +.062 n/a      0     1.97       12_idle_clock_trial.rst
+23  f7bcf06    GDS (P)     2          +0.433  0        +.062 3        0     1.97       13_release_1_3.rst
+24  f7bcf06    sign-off    2          +0.388  0        +.049 3        0     1.97       13_release_1_3.rst
+25  032915a    release     2          +0.388  0        +.049 3        0     1.97       13_release_1_3.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
 Runs 16 to 21 are the 180 MHz grade at a 5.555 ns clock, whose slack is
-that of sign-off's slack check. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
+that of sign-off's slack check. Runs 22 to 25 are release 1.3 at 160 MHz:
+the clock-tree trial (layout O, in a scratch folder, with no global route
+report kept), the release's own build (layout P), its whole sign-off and its
+release run. Runs 22 and 23 give the flow's routed slack, runs 24 and 25
+that of sign-off. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
 17 was stopped after its clock tree.
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at

@@ -12,7 +12,9 @@ at the first synthesis). Release 1.1 adds result frame flag
 NEW_CONFIGURATION, which marks the first result after a reset or a
 configuration write, as a functional ECO on the routed 1.0 layout. Release
 1.2 is a 180 MHz speed grade of release 1.1: the same function, pins and
-outline, closed at a 5.555 ns clock.
+outline, closed at a 5.555 ns clock. Release 1.3 is release 1.1 at 160 MHz
+with idle-off coarse clock gates, laid out anew in the same outline and pins,
+which cut idle power by three quarters.
 
 ![Floorplan of the routed block](doc/layout.png)
 
@@ -27,6 +29,11 @@ The routed 180 MHz grade (release 1.2, layout run N): the same macros and
 pins in the same places, with denser cells around the clock gates above the
 `clk` pin and at the lanes' east end.
 
+![Floorplan of release 1.3](doc/layout_lp.png)
+
+Release 1.3 (layout run P): the same macros and pins again, with the five
+new coarse gates at the root beside the others above the `clk` pin.
+
 ## Releases
 
 Each release is named by its commit in the following table. The clone that
@@ -37,8 +44,55 @@ CI takes holds no tags.
 | 1.0 | 30350fb | layout run K | not signed off: the release run failed only `mutants` (25 of 30 against 26) |
 | 1.1 | 656774f | frame flag NEW_CONFIGURATION, ECO on the routed 1.0 database | signed off: whole sign-off and release run `SIGNOFF PASS` |
 | 1.2 | 564cac3 | 180 MHz speed grade of 1.1 in the 1.1 outline, layout run N | signed off: whole sign-off of the grade and release run `SIGNOFF PASS`; `make signoff` not completed in one invocation |
+| 1.3 | 032915a | idle-off coarse clock gates on 1.1 at 160 MHz in the 1.1 outline, layout run P | whole sign-off (run 24) and release run (run 25) `SIGNOFF PASS`, own checks and gate checks pass; not yet in one `make signoff` invocation over all four configurations; direct routed equivalence open (see Status) |
 
 ## Status
+
+Release 1.3 (commit 032915a, layout run P) cuts idle standard-cell
+power from 7.37 to 1.73 mW at the typical corner with five more coarse clock
+gates, in the 1.1 outline and pins (Block Specification, section 16). Its
+whole sign-off (run 24, `make signoff-all-lp SIGNOFF_FLAGS=--record` in the
+working tree at commit f7bcf06 with only documents uncommitted, whose layout
+inputs are those of the release commit) ended `SIGNOFF PASS` with 31 checks passed, `frozen` (1.1 pins, pin
+order and outline), its goals and its six `[[fault]]` entries among them,
+and every own check of 1.3 passed (`make lp-own-checks`). Its release run
+(run 25, `make signoff-release-lp` after run 24 had recorded its figures,
+in the working tree at commit 032915a with only documents uncommitted) ended
+`SIGNOFF PASS` with 32 checks passed, `lock` and `record` among them. The
+gate checks (`make gate-checks`) prove each new gate's hold property from
+reset and compare 1.3 with 1.1 in lockstep, and each is seen to fail on an
+enable stuck at 0 and one a cycle late. The one `make signoff` invocation
+over 1.0, the ECO, the grade and 1.3 that the release asks for (about five
+hours, at the start of a session on a clean checkout) has not been run, so
+no release is yet signed off by one invocation. The direct equivalence
+check of the 1.3 routed netlist against the RTL ended INCONCLUSIVE at its
+budget and stays open; CI proves the routed netlist equal in two steps
+(`runs/13_release_1_3.rst`, section 6). The commits after 032915a change
+CI, the equivalence jobs, the gate checks and documents, and no layout
+input.
+
+The targets of the requirements against release 1.3 are given in the
+following table beside release 1.1, from run 24 and the own checks of 1.3
+(`runs/13_release_1_3.rst`). Every limit is that of 1.1, and the goals are
+those of the release's configuration.
+
+| Target | Limit or goal | Release 1.1 (run 14) | Release 1.3 (run 24) | Source |
+|---|---|---|---|---|
+| Setup at the slow corner, 160 MHz, 5% OCV, 190 ps | >= 0 ns | +0.482 ns | +0.388 ns | sign-off `slack` |
+| Hold at the fast corner, 50 ps | >= 0 ns | +0.068 ns | +0.049 ns | sign-off `slack` |
+| Idle standard-cell power, typical | goal <= 5.0 mW | 7.374 mW | 1.731 mW (1.453 slow) | `make lp-idle-power` |
+| Full-load standard-cell power, typical | goal <= 60.0 mW | 58.302 mW | 56.796 mW (45.770 slow) | `make lp-idle-power` |
+| Idle against the workload | <= 15% | 12.65% | 3.05% typical, 3.17% slow | `make lp-idle-power` |
+| Sign-off power | goal <= 52.0 mW | 50.49 mW | 47.41 mW | sign-off `power`, `goals` |
+| Clock insertion delay, every sink | <= 3.0 ns | 2.27 ns | 2.05 ns over 14,679 sinks | `make lp-clock-insertion` |
+| Newton iteration | <= 40 cycles | 37 cycles | 37 cycles | `make lp-newton-bound` |
+| Full scan | every flop | 12,976 flops, 16 chains | 12,980 flops, 16 chains of 811 to 812 | `make lp-scan-shift`, `make lp-floorplan-check` |
+| Outline, pins and pin order of 1.1 | frozen | n/a | pass; 66.7% final utilization | sign-off `frozen`, `make lp-floorplan-check` |
+| Evaluation latency, west stall | <= 900 cycles, 0 | 719, 0 | 719, 0 | bench figures |
+| Static IR drop per rail | <= 3% | 0.17% | 0.10% | sign-off `ir` |
+| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+| Mutants, all / control | 85% / 70% | 26 of 30 / 17 of 20 | 26 of 30 / 18 of 20 | sign-off `mutants` |
+| Coverage, lines / branches | 90% | 99.8% / 98.9% | 99.8% / 99.0% | sign-off `coverage` |
 
 Release 1.2, the 180 MHz grade (commit 564cac3, layout run N), is **signed
 off**. Its whole sign-off (run 20, `make signoff-all-grade
@@ -132,6 +186,18 @@ section 3).
 
 Open items:
 
+- Release 1.3: one `make signoff` over 1.0, the ECO, the grade and 1.3 has
+  not been run; it takes about five hours and must start at the beginning
+  of a session on a clean checkout.
+- Release 1.3: the direct equivalence check of the routed netlist against
+  the RTL ended INCONCLUSIVE at its 3,600 s budget (126 multiplier points
+  open), where 1.1 and the grade pass in about two minutes. CI proves the
+  routed netlist equal in two steps instead (`signoff/pending`,
+  `runs/13_release_1_3.rst`, section 6).
+- Release 1.3: the coarse gates hold the trunk at 73 buffers in idle; the
+  remaining 1.73 mW is mostly that trunk and the 61 running registers.
+- Release 1.3's scan order and chain lengths (811 or 812) differ from 1.1,
+  so the chip's test patterns must be generated from the 1.3 netlist.
 - `make signoff` did not run the three layouts in one invocation for
   release 1.2 (see Status). It now runs one whole run at a time with a
   four-hour time-out for each.
@@ -190,15 +256,18 @@ in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the steps of `.ci/steps` side by side within the machine's cores, with each step's log and time in `build/ci/`. They are the model, unit and contract tests, the survivor proofs, the 1.0 and 1.1 benches with coverage and mutants, the 1.0 flow to GDS, the ECO on it and the 180 MHz grade through routing, equivalence of the synthesized, routed, ECO and grade netlists, the early and layout sign-off checks, the hand-off views and the floorplan and own checks |
+| `make ci` | the test command: the steps of `.ci/steps` side by side within the machine's cores, with each step's log and time in `build/ci/`. They are the model, unit and contract tests, the survivor proofs, the 1.0 and 1.1 benches with coverage and mutants, the 1.0 flow to GDS, the ECO on it, the 180 MHz grade and release 1.3 through routing, the gate checks of 1.3, equivalence of the synthesized, routed, ECO, grade and 1.3 netlists, the early and layout sign-off checks, the hand-off views and the floorplan and own checks |
 | `make gds` | release 1.0, synthesis to GDS in `build/flow/` (about three minutes) |
 | `make eco-layout` | release 1.1: the patches of `eco/` on a copy of the sources, its synthesis and the ECO on the routed 1.0 database, in `build/eco/` (about two minutes more) |
 | `make grade-gds` | release 1.2: the 1.1 sources at 5.555 ns (`GRADE=180`) in the 1.1 outline, synthesis to GDS in `build/grade180/` (about six minutes) |
 | `make grade-path-groups PATH_STAGE=3_place` | worst slack of the grade by path group at a saved stage |
-| `make views`, `make grade-views` | hand-off views of release 1.1 in `build/views/`, of release 1.2 in `build/grade180/views/` |
-| `make signoff` | the three layouts, then the whole sign-off of 1.0, the ECO and the grade, two at a time, each with its own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make signoff-release`, `make signoff-release-eco`, `make signoff-release-grade` | the sign-off of 1.0, 1.1 or 1.2 at the release bars |
-| `make readme-picture`, `make readme-picture-grade` | `doc/layout.png` from the ECO's routed DEF, `doc/layout_180.png` from the grade's |
+| `make lp-gds` | release 1.3: the 1.1 sources with `eco/idle_clock_gating_rtl.patch` at 6.25 ns in the 1.1 outline, synthesis to GDS in `build/lp/` (about four minutes after the ECO) |
+| `make lp-own-checks`, `make lp-path-groups PATH_STAGE=4_cts` | the own checks of release 1.3 with its power goals, and its worst slack by path group with the enable of each coarse gate |
+| `make gate-checks` | the proofs and comparison runs of the release 1.3 clock gates, with their mutants, in `build/gates/` |
+| `make views`, `make grade-views`, `make lp-views` | hand-off views of release 1.1 in `build/views/`, of release 1.2 in `build/grade180/views/`, of release 1.3 in `build/lp/views/` |
+| `make signoff` | the four layouts, then the whole sign-off of 1.3, the grade, the ECO and 1.0, one at a time with a four-hour time-out each, and the own checks of each layout beside them (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); about five hours |
+| `make signoff-release`, `make signoff-release-eco`, `make signoff-release-grade`, `make signoff-release-lp` | the sign-off of 1.0, 1.1, 1.2 or 1.3 at the release bars |
+| `make readme-picture`, `make readme-picture-grade`, `make readme-picture-lp` | `doc/layout.png` from the ECO's routed DEF, `doc/layout_180.png` from the grade's, `doc/layout_lp.png` from that of 1.3 |
 
 Make `build/` a link to a folder outside the checkout before a long run;
 every stage redoes itself only when the content of its inputs changes.
@@ -206,12 +275,13 @@ every stage redoes itself only when the content of its inputs changes.
 ## Documents
 
 - `doc/specification.rst`: the block specification, floorplan, clocking and
-  margins, with the release 1.1 ECO in section 14 and the 180 MHz grade in
-  section 15.
+  margins, with the release 1.1 ECO in section 14, the 180 MHz grade in
+  section 15 and the idle clock gating of release 1.3 in section 16.
 - `eco/`: the release 1.1 patches of the RTL, model, testbench and design
-  description.
+  description, and the release 1.3 clock gating patch of the RTL.
 - `doc/interface.rst`: ports, packets, registers and ordering rules.
 - `doc/integration.rst`: notes for chip integration, with the changes from
-  release 1.0 in section 11 and the 180 MHz grade in section 12.
+  release 1.0 in section 11, the 180 MHz grade in section 12 and release
+  1.3 in section 13.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/runs.rst`: the table of runs, with a record of each.
