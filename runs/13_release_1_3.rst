@@ -205,3 +205,31 @@ and one a cycle late. It took 213 s at 4 threads and 448 s at 2, its
 setting in CI. The late enables of the read and result gates show in the
 comparison only from random power-up starts (3 and 2 of 8 seeds), and the
 west skid buffer's load rule is compared, not proved.
+
+9. CI
+=====
+
+CI gained the 1.3 steps: the copy and lists, placement and routing to GDS,
+the two-step equivalence of the routed netlist, the early sign-off on its
+placement, its floorplan check and the gate checks. A clean clone of commit
+88c8be0, with an empty ``HOME`` and ``build/`` a fresh link, ran ``.ci/run``
+alone on the machine in 26 min 33 s (1,593 s), with 42 steps passed and none
+failed, against 21 min 14 s and 33 steps for release 1.2. The sum of the
+step times was 3,927 s. The 1.3 steps took 790 s of it: its layout (21 s to
+placement and 181 s to GDS), the two equivalence steps (44 s and 13 s), the
+early sign-off (88 s), the floorplan check (42 s) and the gate checks
+(407 s, from the start, at 2 threads). The critical path is the 1.0 layout,
+the ECO, the grade's layout (302 s to GDS) and its equivalence check, and
+the grade starts late because the 1.3 layout and the layout sign-off checks
+take the cores first. The step times are in ``runs/excerpts/ci_times.txt``.
+A first clean clone of commit 1d3cafb, without the gate checks and beside
+run 25, passed 41 steps in 30 min 42 s.
+
+10. Not Run
+===========
+
+The single ``make signoff`` over 1.0, the ECO, the grade and 1.3 was not
+run in this session (about five hours). The grade's six ``[[fault]]``
+entries have not yet run in a whole sign-off of the grade. The clock
+arrival of section 13 of the Integration Notes was measured at the slow
+corner only. Density rules were not checked by either sign-off run.

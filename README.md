@@ -206,8 +206,9 @@ Open items:
 - The grade's full-load power is 16% above that of 1.1, and its clock tree
   0.31 ns longer at the slow corner; the chip's tree must allow for the
   grade's own mean arrival (`doc/integration.rst`, section 12).
-- CI was measured alone at 21 min with 14 of the 15 cores; the fifteenth
-  held one single-threaded DRC process throughout.
+- CI was measured alone at 26 min 33 s on all 15 cores at commit 88c8be0,
+  with the 1.3 layout, equivalence and gate checks added
+  (`runs/13_release_1_3.rst`, section 9).
 
 - Release 1.0 stays open on `mutants`: 25 of 30 caught against 26 in runs
   10, 11 and 12. Its five survivors (5, 6, 9, 12, 30) change no port in any
