@@ -43,6 +43,9 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 23  f7bcf06    GDS (P)     2          +0.433  0        +.062 3        0     1.97       13_release_1_3.rst
 24  f7bcf06    sign-off    2          +0.388  0        +.049 3        0     1.97       13_release_1_3.rst
 25  032915a    release     2          +0.388  0        +.049 3        0     1.97       13_release_1_3.rst
+26  8b6bbb8    sign-off    2          +0.388  0        +.049 3        0     1.97       14_one_signoff.rst
+27  8b6bbb8    sign-off    2          +0.159  0        +.091 11       0     2.06       14_one_signoff.rst
+28  8b6bbb8    release     2          +0.388  0        +.049 3        0     1.97       14_one_signoff.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
 Runs 16 to 21 are the 180 MHz grade at a 5.555 ns clock, whose slack is
@@ -50,7 +53,10 @@ that of sign-off's slack check. Runs 22 to 25 are release 1.3 at 160 MHz:
 the clock-tree trial (layout O, in a scratch folder, with no global route
 report kept), the release's own build (layout P), its whole sign-off and its
 release run. Runs 22 and 23 give the flow's routed slack, runs 24 and 25
-that of sign-off. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
+that of sign-off. Runs 26 and 27 are the whole sign-off of 1.3 and of the
+grade in one ``make signoff`` invocation on a clean clone of commit
+8b6bbb8, which was ended before the ECO and 1.0, and run 28 is the release
+run of 1.3 after it. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
 17 was stopped after its clock tree.
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at

@@ -44,7 +44,7 @@ CI takes holds no tags.
 | 1.0 | 30350fb | layout run K | not signed off: the release run failed only `mutants` (25 of 30 against 26) |
 | 1.1 | 656774f | frame flag NEW_CONFIGURATION, ECO on the routed 1.0 database | signed off: whole sign-off and release run `SIGNOFF PASS` |
 | 1.2 | 564cac3 | 180 MHz speed grade of 1.1 in the 1.1 outline, layout run N | signed off: whole sign-off of the grade and release run `SIGNOFF PASS`; `make signoff` not completed in one invocation |
-| 1.3 | 032915a | idle-off coarse clock gates on 1.1 at 160 MHz in the 1.1 outline, layout run P | whole sign-off (run 24) and release run (run 25) `SIGNOFF PASS`, own checks and gate checks pass; not yet in one `make signoff` invocation over all four configurations; direct routed equivalence open (see Status) |
+| 1.3 | 032915a | idle-off coarse clock gates on 1.1 at 160 MHz in the 1.1 outline, layout run P | signed off: whole sign-off (run 24) and release run (run 25) `SIGNOFF PASS`, own checks and gate checks pass; its whole run passed again in one `make signoff` invocation (run 26), which did not complete over all four configurations (see Status); direct routed equivalence open |
 
 ## Status
 
@@ -61,22 +61,43 @@ in the working tree at commit 032915a with only documents uncommitted) ended
 `SIGNOFF PASS` with 32 checks passed, `lock` and `record` among them. The
 gate checks (`make gate-checks`) prove each new gate's hold property from
 reset and compare 1.3 with 1.1 in lockstep, and each is seen to fail on an
-enable stuck at 0 and one a cycle late. The one `make signoff` invocation
-over 1.0, the ECO, the grade and 1.3 that the release asks for (about five
-hours, at the start of a session on a clean checkout) has not been run, so
-no release is yet signed off by one invocation. The direct equivalence
+enable stuck at 0 and one a cycle late. One `make signoff` invocation over the four
+configurations was started and ended after 1.3 and the grade (below). The
+direct equivalence
 check of the 1.3 routed netlist against the RTL ended INCONCLUSIVE at its
 budget and stays open; CI proves the routed netlist equal in two steps
 (`runs/13_release_1_3.rst`, section 6). The commits after 032915a change
 CI, the equivalence jobs, the gate checks and documents, and no layout
 input.
 
+One `make signoff SIGNOFF_FLAGS=--record` invocation was started in the
+first minutes of a session on a clean clone of commit 8b6bbb8 with an empty
+`HOME` and `build/` a fresh link (`runs/14_one_signoff.rst`). It rebuilt
+the four layouts byte for byte, passed the own checks of all four, and ran
+the whole sign-off of 1.3 (run 26, `SIGNOFF PASS`, 7,693 s, with the
+figures of run 24) and of the grade (run 27, `SIGNOFF PASS`, 7,954 s, its
+six `[[fault]]` entries caught), each writing `runs/signoff.csv` unchanged.
+On that machine a whole run took over two hours, so the four one at a time
+need about eight and a half, more than a session lasts; the invocation was
+ended by hand four seconds into the ECO's whole run, and the whole runs of
+the ECO and 1.0 were not run in it. The release run of 1.3 then
+ran in a clean checkout of the same commit on that layout (run 28,
+`SIGNOFF PASS`, 32 checks passed, `lock` and `record` among them). What that invocation
+signed off is given in the following table.
+
+| Release | Whole sign-off in the invocation | Own checks in the invocation | Signed off by that invocation |
+|---|---|---|---|
+| 1.3 | run 26, `SIGNOFF PASS` | pass | yes, with its release run after it (run 28) |
+| 1.2 | run 27, `SIGNOFF PASS` | pass | yes for its whole run; its release run is run 21 |
+| 1.1 | not run | pass | no; signed off by runs 14 and 15 |
+| 1.0 | not run | pass | no; not signed off in any run (`mutants`) |
+
 The targets of the requirements against release 1.3 are given in the
 following table beside release 1.1, from run 24 and the own checks of 1.3
 (`runs/13_release_1_3.rst`). Every limit is that of 1.1, and the goals are
 those of the release's configuration.
 
-| Target | Limit or goal | Release 1.1 (run 14) | Release 1.3 (run 24) | Source |
+| Target | Limit or goal | Release 1.1 (run 14) | Release 1.3 (runs 24 and 26) | Source |
 |---|---|---|---|---|
 | Setup at the slow corner, 160 MHz, 5% OCV, 190 ps | >= 0 ns | +0.482 ns | +0.388 ns | sign-off `slack` |
 | Hold at the fast corner, 50 ps | >= 0 ns | +0.068 ns | +0.049 ns | sign-off `slack` |
@@ -186,9 +207,12 @@ section 3).
 
 Open items:
 
-- Release 1.3: one `make signoff` over 1.0, the ECO, the grade and 1.3 has
-  not been run; it takes about five hours and must start at the beginning
-  of a session on a clean checkout.
+- One `make signoff` over 1.0, the ECO, the grade and 1.3 was not
+  completed: the invocation of runs 26 and 27 passed 1.3 and the grade and
+  was ended before the ECO and 1.0, since on that machine the four whole
+  runs one at a time take about eight and a half hours (7,693 s for 1.3,
+  against 72 minutes in run 24), longer than a session, and two side by
+  side overlap DRC and LVS (`runs/14_one_signoff.rst`).
 - Release 1.3: the direct equivalence check of the routed netlist against
   the RTL ended INCONCLUSIVE at its 3,600 s budget (126 multiplier points
   open), where 1.1 and the grade pass in about two minutes. CI proves the
@@ -266,7 +290,7 @@ in `tools/`.
 | `make lp-own-checks`, `make lp-path-groups PATH_STAGE=4_cts` | the own checks of release 1.3 with its power goals, and its worst slack by path group with the enable of each coarse gate |
 | `make gate-checks` | the proofs and comparison runs of the release 1.3 clock gates, with their mutants, in `build/gates/` |
 | `make views`, `make grade-views`, `make lp-views` | hand-off views of release 1.1 in `build/views/`, of release 1.2 in `build/grade180/views/`, of release 1.3 in `build/lp/views/` |
-| `make signoff` | the four layouts, then the whole sign-off of 1.3, the grade, the ECO and 1.0, one at a time with a four-hour time-out each, and the own checks of each layout beside them (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); about five hours |
+| `make signoff` | the four layouts, then the whole sign-off of 1.3, the grade, the ECO and 1.0, one at a time with a four-hour time-out each, and the own checks of each layout beside them (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); about five hours where a whole run of 1.3 takes 72 minutes (run 24), and about eight and a half where it takes 128 (run 26) |
 | `make signoff-release`, `make signoff-release-eco`, `make signoff-release-grade`, `make signoff-release-lp` | the sign-off of 1.0, 1.1, 1.2 or 1.3 at the release bars |
 | `make readme-picture`, `make readme-picture-grade`, `make readme-picture-lp` | `doc/layout.png` from the ECO's routed DEF, `doc/layout_180.png` from the grade's, `doc/layout_lp.png` from that of 1.3 |
 
