@@ -44,6 +44,9 @@ export CTS_TOOL_ARGS := -latency_as_skew -max_skew 0.25
 # Options that the 180 MHz grade adds after its constraints
 LAYOUT_OPTIONS_180 := tools/layout_options_180.tcl
 
+# Options that release 1.4 adds after its constraints and its fanout limit
+LAYOUT_OPTIONS_SPARE := tools/layout_options_spare.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
