@@ -9,6 +9,7 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 include tests/gates/gates.mk
+include tests/census/census.mk
 
 # ----------------------------------------------------------------------------
 # Design
@@ -96,7 +97,7 @@ endef
 
 FORCE:
 
-.PHONY: all synth floorplan scan power_grid place scan_chains cts global_route route final gds \
+.PHONY: all synth floorplan scan power_grid place spares scan_chains cts global_route route final gds \
         picture floorplan-check equivalence lanes versions clean-flow views equivalence-routed equivalence-layout path-groups
 
 all: gds
@@ -167,6 +168,12 @@ $(BUILD)/2_3_power_grid.odb $(BUILD)/2_3_power_grid.def &: $(BUILD)/2_3_power_gr
 
 place: $(BUILD)/3_place.odb
 scan_chains: $(BUILD)/3_2_scan_chains.odb
+spares: $(BUILD)/3_1_spares.odb
+
+# Release 1.4 adds its spare cells between global placement and the chains.
+SPARE_CELLS  ?=
+PLACED_STAGE := $(if $(SPARE_CELLS),3_1_spares,3_1_place_global)
+export PLACED_STAGE
 
 $(BUILD)/3_1_place_global.digest: $(BUILD)/2_3_power_grid.odb $(FLOW_COMMON) flow/placement.tcl $(SDC_FILE) FORCE
 	$(call write_digest,$(PLACE_RUN) GRADE=$(GRADE))
@@ -174,7 +181,14 @@ $(BUILD)/3_1_place_global.digest: $(BUILD)/2_3_power_grid.odb $(FLOW_COMMON) flo
 $(BUILD)/3_1_place_global.odb $(BUILD)/3_1_place_global.def &: $(BUILD)/3_1_place_global.digest
 	$(call logged,3_1_place_global,$(PLACE_RUN) flow/placement.tcl)
 
-$(BUILD)/3_2_scan_chains.digest: $(BUILD)/3_1_place_global.odb $(FLOW_COMMON) flow/scan_chains.tcl FORCE
+$(BUILD)/3_1_spares.digest: $(BUILD)/3_1_place_global.odb $(FLOW_COMMON) flow/spares.tcl FORCE
+	$(call write_digest,$(LAYOUT_RUN) GRADE=$(GRADE))
+
+$(BUILD)/3_1_spares.odb $(BUILD)/3_1_spares.def $(BUILD)/spares.txt &: $(BUILD)/3_1_spares.digest
+	$(call logged,3_1_spares,$(LAYOUT_RUN) flow/spares.tcl)
+	@cat $(REPORTS)/3_1_spares.txt
+
+$(BUILD)/3_2_scan_chains.digest: $(BUILD)/$(PLACED_STAGE).odb $(FLOW_COMMON) flow/scan_chains.tcl FORCE
 	$(call write_digest,$(LAYOUT_RUN) GRADE=$(GRADE))
 
 $(BUILD)/3_2_scan_chains.odb $(BUILD)/3_2_scan_chains.def $(BUILD)/scan_chains.txt &: $(BUILD)/3_2_scan_chains.digest
@@ -770,20 +784,29 @@ eco-own-checks:
 grade-own-checks:
 	@$(call run_checks,$(GRADE_OWN_CHECKS))
 
-# Release 1.0, its 1.1 ECO, the 180 MHz grade and release 1.3, each with its
-# own checks.
-# The layouts are built first; the sign-off runs and the own checks then go
-# side by side as signoff/steps orders them, one whole run at a time within
-# SIGNOFF_CORES.
+# Every released layout is rebuilt and held to its recorded sums, and each
+# gets its own checks. Whole sign-off runs go to the newest release of each
+# product, the 160 MHz block (1.4) and the 180 MHz grade (1.2); a release
+# that a later one replaces keeps the sign-off of its own release runs, and
+# its whole run stays a target of its own. The steps go side by side as
+# signoff/steps orders them, one whole run at a time within SIGNOFF_CORES.
 SIGNOFF_CORES ?= 18
 
 # A whole run of the grade took over an hour, most of it in one DRC deck.
 SIGNOFF_TIMEOUT_S ?= 14400
 
 signoff:
-	$(MAKE) --no-print-directory gds eco-layout grade-gds eco-lists grade-description lp-gds lp-lists
+	$(MAKE) --no-print-directory gds eco-layout grade-gds eco-lists grade-description lp-gds lp-lists spare-gds
 	python3 scripts/ci_run.py --steps signoff/steps --cores $(SIGNOFF_CORES) --log-dir $(SIGNOFF_OUT)/steps \
 	    --timeout-s $(SIGNOFF_TIMEOUT_S)
+
+# Released layouts against the sums recorded at their release
+RELEASE_DIGESTS := signoff/release_digests.txt
+
+.PHONY: release-digests
+
+release-digests:
+	python3 scripts/check_release_digests.py $(RELEASE_DIGESTS)
 
 # The release bars, with nothing open
 signoff-release: $(BUILD)/6_final.gds
@@ -1138,6 +1161,98 @@ signoff-all-lp: $(LP_DESIGN)
 
 signoff-release-lp: $(LP_DESIGN)
 	signoff run $(LP_CONFIG) --release --out $(SIGNOFF_OUT)/release_lp
+
+# ----------------------------------------------------------------------------
+# Release 1.4: spare cells in the 160 MHz block
+# ----------------------------------------------------------------------------
+
+# Release 1.4 is release 1.3 laid out again with spare cell groups, from the
+# same patched sources (the copy of release 1.3), in its own folder, with the
+# outline and pins of the 1.1 layout. Its repairs keep one free load on every
+# signal net.
+SPARE_DIR     := build/spare
+SPARE_BUILD   := $(SPARE_DIR)/flow
+SPARE_DESIGN  := $(LP_DESIGN)
+SPARE_OUTLINE := $(ECO_BUILD)/6_final.def
+SPARE_CONFIG  := signoff/morecambe_ice_spare.toml
+
+# Idle and full-load standard-cell power at the typical corner in mW, and
+# the idle ratio in percent
+SPARE_IDLE_MAX_MW := 2.0
+SPARE_FULL_MAX_MW := 60.0
+SPARE_RATIO_PCT   := 15
+
+SPARE_OPTIONS ?= flow/spare_options.tcl $(LAYOUT_OPTIONS_SPARE)
+SPARE_VARS     = GRADE=160 BUILD=$(SPARE_BUILD) OUTLINE_DEF=$(SPARE_OUTLINE) LAYOUT_OPTIONS='$(SPARE_OPTIONS)' \
+                 SPARE_CELLS=1 RTL_FILES='$(LP_RTL_FILES)'
+
+SPARE_LAYOUT_TARGETS := floorplan scan power_grid place spares scan_chains cts global_route route final gds \
+                        picture equivalence-routed equivalence-layout
+
+.PHONY: spare-synth spare-equivalence spare-path-groups spare-own-checks spare-views spare-census \
+        $(addprefix spare-,$(SPARE_LAYOUT_TARGETS)) \
+        signoff-function-spare signoff-early-spare signoff-layout-spare signoff-all-spare signoff-release-spare
+
+spare-synth spare-equivalence: spare-%: lp-source
+	@$(MAKE) --no-print-directory $* $(SPARE_VARS)
+
+# Layout stages read the outline, so the 1.1 layout is built first.
+$(addprefix spare-,$(SPARE_LAYOUT_TARGETS)): spare-%: lp-source $(SPARE_OUTLINE)
+	@$(MAKE) --no-print-directory $* $(SPARE_VARS)
+
+spare-path-groups:
+	@$(MAKE) --no-print-directory path-groups $(SPARE_VARS)
+
+# Spare census on the final DEF and the netlist written from it
+spare-census:
+	@$(MAKE) --no-print-directory census-check SPARE_DEF=$(SPARE_BUILD)/6_final.def \
+	    SPARE_TABLE=$(SPARE_BUILD)/spares.txt SPARE_CHAINS=$(SPARE_BUILD)/scan_chains.txt \
+	    MEASURE=$(SPARE_DIR)/measure LOGS=$(SPARE_DIR)/measure/logs
+
+# Own checks of the release, on its layout with the 1.3 bench, with its power
+# goals and the census
+SPARE_CHECK_VARS = GRADE=160 OUTLINE_DEF=$(SPARE_OUTLINE) MEASURE=$(SPARE_DIR)/measure \
+                   LAYOUT_DEF=$(SPARE_BUILD)/6_final.def LAYOUT_SPEF=$(SPARE_BUILD)/6_final.spef \
+                   SCAN_CHAINS=$(SPARE_BUILD)/scan_chains.txt FLOORPLAN_DEF=$(SPARE_BUILD)/6_final.def \
+                   DESIGN_JSON=$(SPARE_DESIGN) NEWTON_LIST=$(LP_LISTS)/newton_bound_tb.f \
+                   FOUR_STATE_LIST=$(LP_LISTS)/four_state_tb.f FLOORPLAN_ENV='ROUTED_LAYOUT=1' \
+                   IDLE_POWER_GOALS='--idle-max-mw $(SPARE_IDLE_MAX_MW) --full-max-mw $(SPARE_FULL_MAX_MW) --limit $(SPARE_RATIO_PCT)' \
+                   LOGS=$(SPARE_DIR)/measure/logs
+
+SPARE_OWN_CHECKS := $(addprefix spare-,$(OWN_CHECKS)) spare-census
+
+.PHONY: $(addprefix spare-,$(OWN_CHECKS))
+
+$(addprefix spare-,$(OWN_CHECKS)): spare-%: lp-lists $(SPARE_DESIGN)
+	@$(MAKE) --no-print-directory $* $(SPARE_CHECK_VARS)
+
+spare-own-checks:
+	@$(call run_checks,$(SPARE_OWN_CHECKS))
+
+# Hand-off views of the release, from its database
+SPARE_VIEW_VARS = GRADE=160 VIEW_FLOW=$(SPARE_BUILD) VIEW_DESIGN=$(SPARE_DESIGN) VIEWS=$(SPARE_DIR)/views \
+                  VIEWS_WORK=$(SPARE_DIR)/views_work
+
+spare-views: $(SPARE_DESIGN)
+	@$(MAKE) --no-print-directory views $(SPARE_VIEW_VARS)
+
+# Sign-off of the release
+signoff-function-spare: $(SPARE_DESIGN)
+	signoff run $(SPARE_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/spare_function
+
+signoff-early-spare: $(SPARE_DESIGN)
+	signoff run $(SPARE_CONFIG) --early $(SPARE_BUILD)/3_place.def --out $(SIGNOFF_OUT)/spare_early
+
+signoff-layout-spare: $(SPARE_DESIGN)
+	signoff run $(SPARE_CONFIG) \
+	    --only frozen,placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
+	    --out $(SIGNOFF_OUT)/spare_layout
+
+signoff-all-spare: $(SPARE_DESIGN)
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/morecambe_ice_spare
+
+signoff-release-spare: $(SPARE_DESIGN)
+	signoff run $(SPARE_CONFIG) --release --out $(SIGNOFF_OUT)/release_spare
 
 # ----------------------------------------------------------------------------
 # Continuous integration

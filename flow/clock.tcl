@@ -81,6 +81,14 @@ foreach mode {func shift} {
 set tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
 clock_tree_synthesis -sink_clustering_size $clock_leaf_size -apply_ndr $clock_ndr {*}$tool_options
 
+# Spare flops (release 1.4) stay free until the tree takes them, and are
+# then kept from the repairs, which resized one at a chain's end.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints

@@ -3,7 +3,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 3_1_place_global
+# The placed stage before the chains: global placement, or the spare cell
+# insertion after it (release 1.4)
+load_stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "3_1_place_global"}]
 set started [clock seconds]
 
 set db    [ord::get_db]

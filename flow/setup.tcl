@@ -28,11 +28,13 @@ proc read_constraints {} {
     apply_layout_options
 }
 
-# Options of the layout tool that a speed grade adds, given after the
-# constraints
+# Options of the layout tool that a speed grade or a release adds, given
+# after the constraints, one file or several
 proc apply_layout_options {} {
-    if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
-        source $::env(LAYOUT_OPTIONS)
+    if {[info exists ::env(LAYOUT_OPTIONS)]} {
+        foreach file $::env(LAYOUT_OPTIONS) {
+            source $file
+        }
     }
 }
 
