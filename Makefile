@@ -283,6 +283,10 @@ readme-picture-grade: build/grade180/flow/6_final.def flow/picture.py
 readme-picture-lp: build/lp/flow/6_final.def flow/picture.py
 	$(call logged,readme_picture_lp,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout_lp.png -rd width=1500)
 
+# The same picture of release 1.4, the newest 160 MHz release
+readme-picture-spare: build/spare/flow/6_final.def flow/picture.py
+	$(call logged,readme_picture_spare,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout_spare.png -rd width=1500)
+
 FLOORPLAN_DEF ?= $(BUILD)/3_place.def
 FLOORPLAN_ENV ?=
 
@@ -773,7 +777,7 @@ run_checks = failed=0; for check in $(1); do \
              echo "$$failed of $(words $(1)) own checks failed"; [ $$failed -eq 0 ]
 
 .PHONY: own-checks eco-own-checks grade-own-checks signoff signoff-function signoff-layout signoff-all \
-        signoff-release signoff-early readme-picture readme-picture-grade readme-picture-lp model-test unit-tests ci
+        signoff-release signoff-early readme-picture readme-picture-grade readme-picture-lp readme-picture-spare model-test unit-tests ci
 
 own-checks:
 	@$(call run_checks,$(OWN_CHECKS))

@@ -29,11 +29,13 @@ proc power_group {inst outputs} {
     return combinational
 }
 
+# An open pin (a spare gate's output) gives no net, which the layout tool
+# returns as NULL.
 proc net_names {pins} {
     set names {}
     foreach pin $pins {
         set net [get_nets -quiet -of_objects $pin]
-        lappend names [expr {$net eq "" ? "-" : [get_full_name $net]}]
+        lappend names [expr {$net in {"" NULL} ? "-" : [get_full_name $net]}]
     }
     return [join $names ,]
 }
