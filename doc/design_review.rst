@@ -21,7 +21,11 @@ against its RTL patch. Rows G1 to G4 come from a review of the 180 MHz
 grade's plan against the release 1.1 records (Block Specification, section
 15). Rows P1 to P5 come from a review of release 1.3's idle power plan
 against the run K power views and the RTL of the units that run in idle
-(Block Specification, section 16). Each finding is listed in the following table with
+(Block Specification, section 16). Rows S1 to S5 come from a review of the
+spare cell plan of release 1.4 and the metal-only change of release 1.5
+against the clocking, floorplan, idle gating and status sections, the
+register file and output unit RTL and the chain stitching (Block
+Specification, section 17). Each finding is listed in the following table with
 its failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -215,6 +219,33 @@ or run that covers it.
 |        | running sinks in the west grid column, 2   |            | grid read pipeline went behind its own | ``lp-idle-power`` check        |
 |        | mm from the ``clk`` pin.                   |            | gate, so the column keeps only the     |                                |
 |        |                                            |            | write stage of the next copy.          |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| S1     | The metal-only change of 1.5 must tap      | high       | Every repair of 1.4 holds signal nets  | ``spare-census``, 127,696      |
+|        | ``result_beat``, ``send_state``, a reset   |            | to 7 loads, one below the kit's limit; |                                |
+|        | leaf, ``write_data[10]`` and an address    |            | each group has a BUF_2 to move loads;  | signal nets of at most 7 loads |
+|        | bit, nets that repair filled to the kit's  |            | the ECO script of 1.5 reports fanout,  | in layout run T; the 1.5       |
+|        | fanout limit of 8, and a metal-only change |            | slew and load of each net that it      | sign-off's ``electrical``      |
+|        | can add no buffer (the 1.1 ECO put seven   |            | touches before routing.                | (release 1.5)                  |
+|        | nets over it).                             |            |                                        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| S2     | A flag set on every held beat is set in    | high       | The flag reports held beats of flux    | the 1.5 bench's workload and   |
+|        | every workload run, since the first        |            | frames; the workload clears STATUS     | directed cases (release 1.5,   |
+|        | configuration beat after reset waits       |            | after configuration and checks the     | not yet written)               |
+|        | behind the reset notice and fills the skid |            | flag over every frame; a directed case |                                |
+|        | slot.                                      |            | sets it with east backpressure.        |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| S3     | One tie cell for a group's 25 inputs       | high       | At most 7 gate inputs to a tie cell,   | ``spare-census``, 1,056 spare  |
+|        | breaks the fanout limit, and repair then   |            | ties of its own for the flop, and the  | tie nets of at most 7 pins     |
+|        | hangs spare inputs on buffers that are not |            | tie repair run on the spare ties right | with no buffer in run T; the   |
+|        | ``dont_touch``.                            |            | after insertion.                       | sign-off's ``electrical``      |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| S4     | The plan's antenna length for a new wire   | low        | Block Specification, section 17.3,     | the 1.5 sign-off's ``antenna`` |
+|        | is about four times too long (about 200 um |            | gives the length per layer step; each  | and ``drc`` (release 1.5)      |
+|        | of Metal2 for a drive-1 input).            |            | group has two antenna diodes.          |                                |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| S5     | A spare flop with an open output cuts its  | low        | Each spare flop gets an output net at  | ``spare-scan-shift`` (13,156   |
+|        | scan chain, and a stitched output breaks a |            | insertion; the census allows only the  | flops) and ``spare-census``    |
+|        | rule of no loaded spare output.            |            | next scan input as its load.           | in run T                       |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 
 The tests named ``+test=NAME`` are runs of the self-checking testbench. The

@@ -470,3 +470,111 @@ of the patched RTL gave four more flops than 1.1, the two new enables among
 them. The netlist therefore differs from 1.1 in cells, nets and scan order,
 and the chip's test patterns must be generated from the 1.3 netlist.
 
+
+14. Release 1.4 Spare Cells
+===========================
+
+Release 1.4 is release 1.3 laid out again with 176 groups of spare cells
+over the standard-cell area (Block Specification, section 17), so that a
+later logic change can be made in the metal layers alone. It has the
+function, port timing budgets, pins, pin places, pin order, outline and
+TopMetal1 supply pins of releases 1.1 and 1.3, so a chip built for either
+takes it with no change to routing, constraints or stream partners. Its
+hand-off files come from ``make spare-views`` in ``build/spare/views`` with
+the names and checks of section 8, written from its routed database (layout
+run T) and tested with the 1.3 bench.
+
+14.1 Pins and Clock
+-------------------
+
+Sign-off's ``frozen`` check and the floorplan check's ``outline_match``
+hold the pins, pin order and outline of run T to the 1.1 layout. The scan
+chains hold 822 or 823 flops each, 13,156 in all, the 176 spare flops among
+them, so the chip's test patterns must be generated from the 1.4 netlist.
+The clock arrival of release 1.4 against release 1.3 is given in the
+following table, measured as in section 13 at the slow corner.
+
+========================== ============ ============ ===========
+Figure                     Release 1.3  Release 1.4  Change
+========================== ============ ============ ===========
+registers, earliest        1.824 ns     1.743 ns     -0.081 ns
+registers, mean            1.930 ns     1.863 ns     -0.067 ns
+registers, latest          2.046 ns     2.052 ns     +0.006 ns
+macro clock pins, mean     1.084 ns     1.053 ns     -0.031 ns
+clock gates, earliest      0.027 ns     0.036 ns     +0.009 ns
+Liberty max, slow          1.891 ns     1.883 ns     -0.008 ns
+Liberty max, typical       1.214 ns     1.195 ns     -0.019 ns
+Liberty max, fast          0.831 ns     0.833 ns     +0.002 ns
+========================== ============ ============ ===========
+
+The mean register arrival is 0.067 ns earlier than in 1.3, since the tree's
+leaves drive at most 7 sinks. A chip balanced for 1.3 loses that much hold
+margin on paths into the block and gains it on paths out of it.
+
+14.2 Power
+----------
+
+The power of the workload windows of 1.4 against 1.3 is given in the
+following table in mW, measured as in section 7. The last two lines are
+parts of the standard-cell figure: the spare flops that see a clock in
+idle, 10 on the running clock and 3 on the write gate of grid copy 0, and
+the share of the leaf clock buffers that drive spare flops, by count of
+loads.
+
+=============================== ========= ========= ========= ========= ========= =========
+Part                            1.3, full 1.4, full 1.3, idle 1.4, idle 1.4, full 1.4, idle
+                                typical   typical   typical   typical   slow      slow
+=============================== ========= ========= ========= ========= ========= =========
+clock network                   17.982    19.182    1.499     1.658     14.961    1.307
+registers                       17.305    17.573    0.218     0.262     14.959    0.244
+combinational                   21.509    21.473    0.014     0.015     16.973    0.065
+standard cells                  56.796    58.228    1.731     1.935     46.893    1.616
+macros                          4.707     4.707     0.002     0.002     3.728     0.013
+spare flops clocked             n/a       0.340     n/a       0.044     0.278     0.035
+leaf buffers of spare flops     n/a       0.304     n/a       0.062     0.239     0.049
+=============================== ========= ========= ========= ========= ========= =========
+
+Idle standard-cell power rises from 1.731 to 1.935 mW at the typical
+corner, within the 1.4 goal of 2.0 mW, and full load from 56.796 to 58.228
+mW, within the goal of 60.0 mW. The spare flops that idle on a running
+clock and their share of the leaves give 0.106 mW of the idle rise. The
+rest comes from the longer running trunk that reaches them and from the
+leaves of 7 sinks. Idle is 3.32% of full load at the typical corner and
+3.45% at the slow corner. The slow figures of 1.3 are 45.770 mW at full
+load and 1.453 mW in idle.
+
+14.3 Spare Cells
+----------------
+
+Every group holds two inverters, two NAND2, two NOR2, one AOI21, one
+OAI21, one MUX2, one XOR2, one BUF_4, one BUF_2, two antenna diodes and one
+scan flop with reset, with its tie cells. The cells are named
+``spare_<group>_<kind>``, and the groups are numbered from south to north
+and then from west to east. The Spare Cell Groups table
+(``doc/spare_table.rst``, written by ``make spare-table`` from the final
+DEF) gives the place, clock and cells of each group. The groups by clock
+are given in the following table.
+
+============================================ ======
+Clock of the spare flop                      Groups
+============================================ ======
+running clock ``clk``                        10
+lane 0 gate                                  37
+lane 1 gate                                  29
+coarse gates of the other units              100
+============================================ ======
+
+14.4 Later Metal-Only Changes
+-----------------------------
+
+A metal-only change on release 1.4 may reconnect the pins of spare cells
+and add wiring and vias on Metal1 to Metal3, so that five masks change
+(Metal1, Via1, Metal2, Via2 and Metal3). It adds, removes, moves and
+resizes no cell, and leaves the wiring of Metal4, Metal5 and TopMetal1 and
+their vias as they are. Every signal net of 1.4 has at most 7 loads, so a
+change can tap any of them once within the kit's limit of 8, and each
+group's BUF_2 can take loads off a net that needs more. A new wire longer
+than about 200 um of Metal2 on a drive-1 input needs one of the group's
+antenna diodes or a jump to Metal3 (Block Specification, section 17.3). A
+spare flop takes a new reset by moving its ``RESET_B`` off its tie cell, and
+stays in its scan chain.

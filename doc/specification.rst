@@ -1369,3 +1369,571 @@ low; the comparison shows it only for its own stimulus. The late mutants of
 the read and result gates are seen by the comparison only from random
 power-up starts, in the seeds given. The west skid buffer's new load rule is
 compared with 1.1 while its valid bits are set, and is not proved.
+
+17. Release 1.4 Spare Cells
+===========================
+
+17.1 Scope
+----------
+
+Release 1.4 is release 1.3 laid out again with groups of spare cells over
+the standard-cell area, so that a later change can be made in the metal
+layers alone. Its function, RTL, testbench, model, design description,
+limits and ``LANES`` = 2 are those of 1.3 (section 16), with ``func`` at
+6.25 ns. It replaces the 1.3 block on the chip with the 1.1 outline
+(2630.88 x 1753.92 um), rows, pins, pin order and supply pins, which the
+floorplan takes from the 1.1 final DEF. The 1.3 sources in
+``build/lp/source`` are synthesized again in ``build/spare`` by the
+``spare-*`` targets, and the release is judged by
+``signoff/morecambe_ice_spare.toml``, whose limits equal the 160 MHz limits.
+
+The layout adds two things to the 1.3 recipe. The stage ``flow/spares.tcl``
+inserts the groups after global placement and before the scan chains are
+stitched, so that the chains, the clock tree, repair and routing treat the
+spare flops as they treat every other flop. Every repair of 1.4 holds a
+signal net to 7 loads (``flow/spare_options.tcl``), one below the kit's
+limit of 8, so that a metal-only change can tap any net. The builds of
+releases 1.0 to 1.3 take neither. The figures of this section come from
+layout run T, the final DEF ``build/spare/flow/6_final.def`` with its
+reports, unless another source is named.
+
+17.2 Mix and count
+------------------
+
+The mix of a group follows from the changes that the block has taken and
+the one that is planned. Release 1.1 (section 14) added a pending flag with
+set, clear and priority, a configuration write decode and a header bit
+select. Its cone list (``build/eco/flow/eco_cones.txt``) holds 172 gates,
+of which 37 form the new flag's input, and its first layout put seven held
+nets over the fanout limit, which took 27 repair buffers (runs record 08,
+section 2). The cones also hold the 1.0 logic of east bit 7, which the ECO
+copied again, so they overstate the new logic. Release 1.5 adds the sticky
+STATUS flag WEST_STALL, which needs a set event at the west end, a flag
+with set, clear and priority, a read path, a header copy near the east end
+and repeaters between them (section 17.7). The gates that the two changes
+use are given in the following table.
+
+====================================================== ===================== ================
+Kind                                                   1.1 cones             1.5 trial (17.7)
+====================================================== ===================== ================
+inverters                                              38                    2
+NAND2 (with NAND2B)                                    19                    3
+NOR2 (with NOR2B)                                      30                    3
+AND-OR-invert (A21OI, A22OI, A221OI)                   14                    2
+wider gates (NAND3, NAND4, NOR3, NOR4, AND, OR, A21O)  26                    0
+buffers                                                45, and 27 repair     10 BUF_4
+                                                       buffers on held nets
+multiplexers                                           0 (selects as A22OI)  2
+flops                                                  3                     3
+====================================================== ===================== ================
+
+A group therefore holds the cells in the following table, as
+``spare_mix`` in ``flow/spares.tcl`` lists them. The gates are of
+drive 1 except the second inverter and the buffers, and the flop is the
+scan flop with reset that the design uses. One group holds a whole sticky
+flag (two NAND2, two NOR2, one A21OI and the flop), as group 95 does in
+section 17.7.
+
+======================== ==================== ===== ==================================
+Kind                     Master               Count Use
+======================== ==================== ===== ==================================
+``flop``                 ``sg13g2_sdfrbpq_1`` 1     a register at one end of a change
+``buf4``                 ``sg13g2_buf_4``     1     one repeater a pitch on a long
+                                                    new net (section 17.3)
+``buf2``                 ``sg13g2_buf_2``     1     moves loads off a net that holds
+                                                    7, since no buffer can be added
+``mux2``                 ``sg13g2_mux2_1``    1     a register load enable or a read
+                                                    select
+``xor2``                 ``sg13g2_xor2_1``    1     a compare or a parity bit, which
+                                                    would take four NAND2 otherwise
+                                                    and which neither change used
+``inv_a``, ``inv_b``     ``sg13g2_inv_1``,    2     polarity, the most frequent kind
+                         ``sg13g2_inv_2``           in the 1.1 cones
+``nand2_a``, ``nand2_b`` ``sg13g2_nand2_1``   2     set and clear terms of a flag and
+                                                    the bulk of the 1.1 cones
+``nor2_a``, ``nor2_b``   ``sg13g2_nor2_1``    2     set qualifier and reset of a flag
+``aoi21``                ``sg13g2_a21oi_1``   1     hold and set of a sticky flag
+``oai21``                ``sg13g2_o21ai_1``   1     the same flag in the other
+                                                    polarity
+``diode_a``, ``diode_b`` ``sg13g2_antennanp`` 2     an antenna diode on a new gate
+                                                    input (section 17.3)
+``tielo_0`` to 3         ``sg13g2_tielo``     4     the 25 gate inputs, at most 7 to
+                                                    a tie cell
+``tielo_flop``           ``sg13g2_tielo``     1     the flop's D
+``tiehi_flop``           ``sg13g2_tiehi``     1     the flop's RESET_B
+======================== ==================== ===== ==================================
+
+A group holds 21 cells with 234.06 um2 of cell area in two rows, 35.52 x
+7.56 um. The count and area are given in the following table.
+
+=================================== ============================== ============================
+Quantity                            Value                          Source
+=================================== ============================== ============================
+grid                                18 x 12 points, step 143.9 x   ``reports/3_1_spares.txt``
+                                    142.4 um over the core
+points without a group              42, 25 in the grid column      ``reports/3_1_spares.txt``
+                                    under its macros and blocked
+                                    rows, 17 along the north edge
+groups added for reach              2 (section 17.3)               ``reports/3_1_spares.txt``
+groups                              176                            ``reports/3_1_spares.txt``
+cells and area at insertion         3,696 (176 x 21), 41,194 um2   ``reports/3_1_spares.txt``
+own cells and area, final DEF       3,546, 40,105.5 um2            census, section 17.6
+final cell area                     2,028,441 um2                  ``reports/6_final_summary.txt``
+share of the final cell area        2.03% at insertion, 1.98% in   derived
+                                    the final DEF
+=================================== ============================== ============================
+
+The final DEF holds 150 fewer cells of the groups' own than the insertion,
+because the placement repair puts 150 of the flops' tie pins on design tie
+cells (section 17.4). Detailed placement moves 1,941 of the 2,464 spare
+gates by at most 19.0 um between ``3_1_spares.def`` and the final DEF, so a
+group's cells spread over a few rows around their places. The listing of
+every group with its place and clock is the Spare Cell Groups table
+(``doc/spare_table.rst``, written by ``make spare-table``).
+
+17.3 Pitch from reach
+---------------------
+
+A new net of a metal-only change runs on Metal2 and Metal3 and takes the
+spare BUF_4 of each group that it passes as a repeater, so its legs are one
+grid step long. Its last leg runs from a drive-1 gate of the nearest group
+to the register that it feeds, and no repeater can serve it. The pitch is
+derived from the delay of the repeated legs and from the reach of the last
+leg. The inputs are given in the following table, at the slow corner,
+from the platform's ``setRC.tcl`` for the wires and the Liberty view
+``sg13g2_stdcell_slow_1p08V_125C.lib`` for the cells.
+
+=================================== ====================================== ==============
+Quantity                            Conditions                             Value
+=================================== ====================================== ==============
+Metal2 wire                         per um                                 2.535 ohm,
+                                                                           0.169 fF
+Metal3 wire                         per um                                 1.543 ohm,
+                                                                           0.183 fF
+BUF_4 input capacitance             pin A                                  3.46 fF
+BUF_4 delay, 150 um leg             Metal2 / Metal3, input slew 0.07 ns    0.176 / 0.180
+                                                                           ns
+flop clock to Q                     clock slew 0.3 ns, one BUF_4 and       0.425 ns
+                                    10 um of wire
+flop setup                          data slew 0.2 ns, clock slew 0.02 ns   0.403 ns
+clock period less uncertainty       6.25 - 0.19                            6.06 ns
+=================================== ====================================== ==============
+
+A stage is the BUF_4's table delay at the leg's capacitance and the next
+BUF_4's input, plus the Elmore delay of the leg, R (C / 2 + C_in). The
+delays that follow are given in the following table.
+
+=================================== ====================================== ==============
+Quantity                            Derivation                             Value
+=================================== ====================================== ==============
+one stage of 150 um, Metal2         0.176 + 380 ohm x (12.7 + 3.5) fF      0.182 ns
+one stage of 150 um, Metal3         0.180 + 232 ohm x (13.7 + 3.5) fF      0.184 ns
+budget for wire and logic           6.06 - 0.425 - 0.403                   5.23 ns
+new net of 2.4 mm                   16 stages on Metal3 (2.92 ns on        2.94 ns
+                                    Metal2)
+logic at the flag's end             NAND2, NOR2, A21OI and NOR2 of a       0.46 ns
+                                    sticky flag
+margin                              5.23 - 2.94 - 0.46                     1.83 ns
+margin after the whole clock skew   1.83 - 1.149 (func, slow, rise,        0.68 ns
+                                    ``reports/6_final_clock.txt``)
+=================================== ====================================== ==============
+
+Timing does not bind the pitch. With legs of 300 um the same net takes
+2.02 to 2.04 ns, and a BUF_4 reaches the flow's slew limit of 0.6 ns
+(``max_slew`` in ``flow/settings.tcl``) only after 1,035 um of Metal2. The
+last leg binds it. Its drive-1 gate must hold its far-end slew within the
+limit, and the gate that it reaches must hold the antenna ratio while the
+leg is joined to no diffusion. The reach of each kind by slew is given in
+the following table.
+
+==================== ======================== ========================
+Driver               0.6 ns slew, Metal2      0.6 ns slew, Metal3
+==================== ======================== ========================
+``sg13g2_a21oi_1``   250 um                   230 um
+``sg13g2_nor2_1``    250 um                   235 um
+``sg13g2_nand2_1``   360 um                   335 um
+flop Q               520 um                   490 um
+``sg13g2_inv_1``     530 um                   500 um
+``sg13g2_buf_4``     1,035 um                 1,220 um
+==================== ======================== ========================
+
+The kit's rules (``sg13g2_tech.lef``) allow a cumulative metal area of 200
+times the gate area on each of Metal1 to Metal5 while no diffusion is
+joined to the gate, checked at each layer step (Design Review, S4). A
+joined diffusion raises the ratio along the kit's curve, to about 40,000
+for the spare diode's 2.0154 um2 of diffusion. The gate areas come from the
+``ANTENNAGATEAREA`` of the cell LEF, and the lengths are taken at the
+minimum width of Metal2 and Metal3, 0.20 um each, as the following table
+gives.
+
+====================================================== ========== ========== ================
+Input                                                  Gate area  Metal area Metal2 or Metal3
+====================================================== ========== ========== ================
+``sg13g2_buf_2`` A                                     0.2132 um2 42.6 um2   213 um
+flop D and SCD, ``sg13g2_mux2_1`` A0 and A1            0.2262 um2 45.2 um2   226 um
+drive-1 INV, NAND2, NOR2, A21OI inputs and flop CLK    0.2418 um2 48.4 um2   242 um
+``sg13g2_o21ai_1`` inputs                              0.279 um2  55.8 um2   279 um
+``sg13g2_buf_4`` A                                     0.3146 um2 62.9 um2   315 um
+====================================================== ========== ========== ================
+
+A new net on Metal1 to Metal3 is joined to its driver's diffusion at the
+Metal3 step, so only the Metal2 step can fail. There the Metal1 and Metal2
+joined to a gate count together and must stay under the length of the
+table, which the router meets by going up to Metal3 within that length of
+the gate. A tap on an existing net whose driver is reached only through
+Metal4 or Metal5 is joined to no diffusion at the Metal2 and Metal3 steps.
+Its new branch then counts with the net's lower pieces against every gate
+on them, and one of the nearest group's two diodes goes on the net where
+the antenna check of the change finds the ratio exceeded. A jump to
+Metal4 is not available, because a metal-only change keeps Metal4 and
+above.
+
+A grid point is at most half a step in x and half a step in y from any
+point of its grid cell, 72.0 + 71.2 = 143.2 um, so a pitch of 150 um keeps
+the last leg a third below the shortest limit above (213 um). That third
+covers detours and groups placed off their points. Between groups a leg is
+one step, 142.4 to 143.9 um, inside the BUF_4's antenna length of 315 um,
+so a repeated net needs no diode. The grid alone leaves the narrow rows
+beside gain memory 0 and between the gain memories more than a pitch from
+every group, because a group does not fit between their halos. The
+insertion therefore adds a group at the nearest legal place of the
+farthest row point beyond 140 um, until no such point is left. Run Q
+needed two, groups 173 and 174. The farthest row point is 134.9 um in a
+straight line from the centre of the nearest group (figure
+``spare_farthest_row_point_um`` of the census, row points every 5 um). It
+lies at (20.2, 353.4) um, at the west end of the channel of grid pair 0,
+and its nearest group is 13. Measured along x and y to that group's cells
+it is 165.8 um, from the final DEF of run T.
+
+17.4 Connection
+---------------
+
+Every gate input of a group is tied low through the group's four tie-low
+cells, at most 7 pins to a cell. The flop's D has a tie-low cell and its
+RESET_B a tie-high cell of its own. The flow's own tie repair
+(``flow/placement.tcl``) runs before the spares exist, so
+``repair_tie_fanout`` is run again right after insertion. It gives each
+flop pin a tie cell of its own, named after the flop, and leaves the gates'
+shared ties, which hold no more than 7 pins. The placement repair that
+follows (``3_place``) puts 150 of the 352 flop tie pins of run T (144
+RESET_B and 6 D) on design tie cells, which then hold at most 7 loads. In
+the final DEF every spare input is on one of 1,056 tie nets with no buffer
+between, and every one of the 2,112 spare gate outputs is open (census).
+
+Each flop gets its Q net ``spare_<group>_flop_q`` at insertion, with its
+own Q as scan data and ``scan_en`` on SCE until the chains are stitched
+(Design Review, S5). The chain stitching then links the Q net to the next
+scan input as for every flop. In run T all 176 spare flops are in the 16
+chains, and each Q reaches the next scan input only, 27 of them through one
+repair buffer, 26 for hold and one for slew (census). Spare gates are
+``dont_touch`` from insertion. Spare flops are free until the clock tree is
+built, so that the tree builder can take them, and ``flow/clock.tcl`` makes
+them ``dont_touch`` after it, so that later repairs cannot resize them.
+
+Instances are named ``spare_<group>_<kind>`` with the kinds of
+section 17.2, and the gate tie nets ``spare_<group>_low_<n>``. Groups are numbered
+by the lower left corner of their place, south to north, then west to
+east. ``build/spare/flow/spares.txt`` lists for each group its number, its
+place in um, the clock planned for its flop and its cell count.
+
+A spare flop idles with the unit whose registers stand around it. Each
+register's clock is traced back through the fine gates of synthesis to a
+coarse gate's output or to ``clk``. A group takes the running clock
+``clk`` where a register clocked by ``clk`` with no gate between lies
+within 75 um of its centre. Any other group takes the coarse gate output
+that most of its 16 nearest registers in a unit trace to. Registers behind
+a fine gate on the running clock join no unit. The groups of run T by clock
+are given in the following table, with the gate instance that drives each
+clock net in the final DEF. Ten groups are on the running clock, and their
+flops count in the idle figure.
+
+====================================== ============ ======
+Driver                                 Clock net    Groups
+====================================== ============ ======
+``g_lane_gate[0].u_gate.u_cell``       ``_000712_`` 37
+``u_error_gain_gate.u_cell``           ``_000708_`` 34
+``g_lane_gate[1].u_gate.u_cell``       ``_000711_`` 29
+``g_copy_gate[0].u_grid_gate.u_cell``  ``_000715_`` 20
+``u_tracker_gate.u_cell``              ``_000706_`` 13
+port ``clk`` (running)                 ``clk``      10
+``g_copy_gate[1].u_grid_gate.u_cell``  ``_000718_`` 10
+``u_controller_gate.u_cell``           ``_000707_`` 6
+``u_read_gate.u_cell``                 ``_000720_`` 5
+``u_output_gate.u_cell``               ``_000705_`` 4
+``u_result_gate.u_cell``               ``_000709_`` 3
+``g_copy_gate[0].u_write_gate.u_cell`` ``_000716_`` 3
+``u_scheduler_gate.u_cell``            ``_000717_`` 1
+``u_packet_gate.u_cell``               ``_000710_`` 1
+====================================== ============ ======
+
+A metal-only change cannot add a buffer, so every repair of 1.4 stops at 7
+loads (``set_max_fanout 7`` in ``flow/spare_options.tcl``, Design Review,
+S1), and a change can tap any signal net once within the kit's limit of 8.
+The setting is read by the 1.4 build alone. The loads of the signal nets
+of 1.3 and 1.4 are given in the following table. Signal nets are those
+that are neither supply nor clock nets, as the census counts them.
+
+=================================== ========================= =========================
+Figure                              1.3, layout P             1.4, layout run T
+=================================== ========================= =========================
+signal nets                         123,380                   127,696
+nets at 8 loads                     5,390                     0
+nets at 7 loads                     2,079                     7,718
+nets above 8 loads                  0                         0
+buffers and inverters               26,936                    29,909
+=================================== ========================= =========================
+
+The 1.3 figures come from ``build/lp/flow/6_final.def``, and buffers and
+inverters exclude the clock tree and the spare cells. The repair to 7 loads
+and the other differences of the layout add 1,302 buffers and 1,671
+inverters, 15,054 um2. The constraint's limit does not bind the layout
+tool's setup repair, which left a ``scan_en`` net at 9 loads in layout run
+S, so the tool's own option holds it to 7 as well
+(``tools/layout_options_spare.tcl``, listed in ``tools/README.rst``).
+
+17.5 Goals
+----------
+
+The goals of release 1.4 are given in the following table. The figures
+measured on the closing run are given in section 17.8.
+
+============================================== ========================== ==============================================
+Figure                                         Goal                       Set in
+============================================== ========================== ==============================================
+idle standard-cell power, typical              at most 2.0 mW             ``SPARE_IDLE_MAX_MW`` in ``Makefile``
+full-load standard-cell power, typical         at most 60.0 mW            ``SPARE_FULL_MAX_MW`` in ``Makefile``
+idle against full load                         at most 15%                ``SPARE_RATIO_PCT`` in ``Makefile``
+sign-off ``power_mw``                          at most 52.0               ``signoff/morecambe_ice_spare.toml``
+clock insertion, every sink                    at most 3.0 ns             ``insertion_limit`` in ``flow/settings.tcl``
+setup, hold, scan shift, IR drop, Newton bound the 160 MHz limits         ``signoff/morecambe_ice_spare.limits.toml``
+spare cells                                    the rules of section 17.6  ``make spare-census``
+============================================== ========================== ==============================================
+
+The spare flops on ``clk`` and the gates' leakage count in the idle and
+full-load figures.
+
+17.6 Census
+-----------
+
+``make spare-census`` runs ``scripts/check_spare_census.py`` on the final
+DEF and the netlist written from it (``6_final.v``), with ``spares.txt``,
+``scan_chains.txt``, the mix and tie limit of ``flow/spares.tcl`` and the
+clock gate names of ``flow/settings.tcl``. It prints each figure and one
+line for each rule, and exits non-zero on a failed rule or on an
+unreadable or incomplete input. The rules are given in the following table.
+
+==================== ==========================================================
+Rule                 Holds when
+==================== ==========================================================
+``spare_groups``     every group of ``spares.txt`` has each cell of the mix and
+                     its four gate ties, and no group is in the layout alone
+``spare_masters``    every named spare cell is on its planned master
+``spare_inputs``     every spare gate input is on a net driven by one tie cell
+                     with no buffer between, the flop's D by a tie-low and its
+                     RESET_B by a tie-high, each tie net at most 8 loads
+``spare_outputs``    no spare gate output has a load
+``spare_flop_scan``  every spare flop is in a chain, its Q reaches only the
+                     next scan input (through single-load buffers at most), its
+                     scan data comes from the flop before, its SCE from
+                     ``scan_en``
+``spare_flop_clock`` every spare flop traces through the tree to the clock
+                     planned in ``spares.txt``, behind no fine gate and no odd
+                     count of inverters
+``signal_fanout``    every signal net has at most 7 loads
+``spare_reach``      every row point outside the hard blockages, sampled every
+                     5 um, is within the pitch of a group's centre
+``spare_netlist``    every spare instance has the same master and pins in the
+                     netlist as in the DEF
+==================== ==========================================================
+
+The DEF does not carry ``dont_touch``, so the census checks the masters
+and connections that ``dont_touch`` protects instead. The sign-off
+configuration plants two faults in the final DEF, and the census must fail
+on each. Fault ``spare_loaded_output``
+(``tests/cases/spare_loaded_output.py``) moves a design input onto the
+output of ``spare_40_nand2_a``, and fault ``spare_group_removed``
+(``tests/cases/spare_group_removed.py``) deletes group 40 with its own
+nets and keeps its chain whole. Run by hand on copies of the final DEF of
+run T with each fault planted, the census failed with ``FAIL
+spare_outputs: spare_40_nand2_a Y drives 1 load(s)`` and with ``FAIL
+spare_groups: group 40 of the table has no cells in the layout``. Both
+copies also failed ``spare_netlist``, because the netlist beside them is
+not changed, and the second failed ``spare_flop_scan``, because the chain
+list still holds the removed flop. On run T itself every rule holds.
+
+17.7 Trial mapping of the 1.5 change
+------------------------------------
+
+This section maps the 1.5 change onto the spare cells of layout run T as a
+trial. The 1.5 RTL patch is not written, so the mapping shows that the
+spares, nets and free loads are there, and does not fix the function. The
+flag is set at an edge at which ``west_tvalid`` is 1 and ``west_tready`` is
+0 while the block is out of reset, for held beats of flux frames only
+(Design Review, S2). It is sticky, cleared by a STATUS write with data bit
+10 set, with an event in the same cycle winning, read in STATUS bit 10 and
+copied into header bit 26 of every result at the point where the other
+flags are taken.
+
+The sources and loads of the change in run T are given in the following
+table. Places are cell centres in um.
+
+======================== ================================================ ================
+Item                     Cells and nets                                   Place
+======================== ================================================ ================
+``west_tvalid``          port at the west edge, buffered by               (0.4, 693.8),
+                         ``rebuffer38104`` onto ``net38104``              (846, 701)
+``west_tready``          ``u_west_skid.input_ready``, Q net ``net15484``  (892, 841)
+parser state             ``u_packet.parse_state[1:0]``                    (1709 to 1725,
+                                                                          970)
+reset                    ``u_reset.reset_n``, inverted by                 (1794, 883),
+                         ``rebuffer29465`` onto ``net29465``              (1810, 875)
+STATUS flags             ``u_packet.register_file.status_flags[9:0]``     x 1739 to 1948
+STATUS write strobe      ``_011972_`` (``register_write`` and address 5)  (1801, 951)
+write data bit 10        ``net22127``, from                               (1747, 1079)
+                         ``u_packet.config_memory_write_data[10]``
+STATUS read path         ``u_packet.readback_data[10]``, D net            (1991, 750),
+                         ``net26246``, STATUS select ``_026605_``,        (1852, 750),
+                         register source ``_026558_``                     (1845, 958)
+result header            ``u_output.header_status[9:0]``, clock from      x 2030 to 2123
+                         ``u_output_gate`` through a fine gate
+result request           ``u_controller.result_request``                  (1984, 641)
+beat 0 header select     ``_034817_`` (``send_state`` RESULT and          (2310, 656)
+                         ``result_beat`` 0)
+header bit 26            ``_052886_`` into ``rebuffer27189`` and          (2048, 765),
+                         ``rebuffer27190``, then ``net27190`` to the      (2199, 803),
+                         east skid buffer's ``skid_data[26]`` and         (2520, 822)
+                         ``output_data[26]``
+======================== ================================================ ================
+
+The register file and its read path lie at x 1,700 to 1,990 um and the
+result header at x 2,030 to 2,120 um, not in the east strip. The change
+therefore needs one long new net, about 1.15 mm from the west skid buffer
+to the register file, and a shorter one of about 0.6 mm on to the header.
+The nearest groups at each end are given in the following table, with
+their clocks and Manhattan distances from the end.
+
+============================== =========================================================
+End                            Nearest groups
+============================== =========================================================
+``west_tready`` register       75 (``clk``, 95 um), 76 (``clk``, 96 um), 88
+                               (``_000716_``, 175 um)
+STATUS write strobe            95 (``clk``, 20 um), 94 (``clk``, 127 um), 82 (``clk``,
+                               160 um)
+``readback_data[10]``          83 (``_000706_``, 87 um), 70 (``clk``, 109 um)
+``header_status[9]``           71 (``_000705_``, 51 um), 70 (``clk``, 143 um), 53
+                               (``_000705_``, 145 um)
+east ``skid_data[26]``         87 (``_000705_``, 32 um)
+============================== =========================================================
+
+The trial uses three spare flops. W at the west end registers the event
+``west_tvalid`` and not ``west_tready``. F near the register file is the
+sticky flag, set when W is 1 and the parser is in a frame
+(``parse_state`` = FRAME), cleared by the STATUS write with bit 10, and
+reset by the block reset, with the set winning. H near the header takes F
+when ``result_request`` is 1. F drives the STATUS read select, and H the
+beat 0 word of the result through an A21OI into the existing inverter
+``rebuffer27190``. W and F run on ``clk`` as the STATUS flags do, and H on
+the output unit's clock as the header registers do. The spares that the
+trial uses are given in the following table.
+
+============ ============ =================================== ======================================
+Groups       Clock        Cells                               Function
+============ ============ =================================== ======================================
+75           ``clk``      ``flop`` (W), ``inv_a``,            W = ``west_tvalid`` and not
+                          ``nor2_a``                          ``west_tready``
+76 to 81, 94 any          ``buf4``                            repeaters from W to group 95
+95           ``clk``      ``flop`` (F), ``nand2_a``,          set = W and ``parse_state`` = FRAME,
+                          ``nand2_b``, ``nor2_a``,            F = reset_n and (set or (F and not
+                          ``nor2_b``, ``aoi21``               clear))
+82 to 84     any          ``buf4``                            repeaters from F to group 71
+83           ``_000706_`` ``nand2_a``, ``inv_a``, ``mux2``    ``readback_data[10]`` takes F when
+                                                              STATUS is read from the register file
+71           ``_000705_`` ``flop`` (H), ``mux2``              H takes F at ``result_request``
+84           ``_000705_`` ``aoi21``                           bit 26 = old bit 26 or (H and beat 0
+                                                              header select)
+============ ============ =================================== ======================================
+
+The trial takes 25 cells: 3 flops, 10 BUF_4, 3 NAND2, 3 NOR2, 2 A21OI, 2
+INV and 2 MUX2. No BUF_2 is needed, because every net that it taps has a
+free load. The new nets are given in the following table, with the
+Manhattan distance from the driver to its farthest load between cell
+centres in the final DEF.
+
+============================ =================== ================================== =========
+New net                      Driver              Loads                              um
+============================ =================== ================================== =========
+``west_stall_valid_n``       ``spare_75_inv_a``  ``spare_75_nor2_a`` A              16
+``west_stall_event``         ``spare_75_nor2_a`` ``spare_75_flop`` D                11
+``spare_75_flop_q``          ``spare_75_flop``   ``spare_76_buf4`` (and its scan    137
+                                                 load)
+W legs 2 to 7                ``buf4`` of 76 to   ``buf4`` of 77 to 81 and 94        144 to 148
+                             81
+W leg 8                      ``spare_94_buf4``   ``spare_95_nand2_b`` A             143
+five flag nets               gates of group 95   the next gate, the flop's D        6 to 15
+``spare_95_flop_q``          ``spare_95_flop``   ``spare_95_aoi21`` A2,             154
+                                                 ``spare_82_buf4`` (and its scan
+                                                 load)
+F legs 2 to 4                ``buf4`` of 82 to   ``spare_83_mux2`` A1, ``buf4`` of  139 to 152
+                             84                  83 and 84, ``spare_71_mux2`` A1
+two select nets              gates of group 83   the next gate, the MUX2's S        19, 32
+``read_data_10``             ``spare_83_mux2``   ``u_packet.readback_data[10]`` D   73
+``header_next``              ``spare_71_mux2``   ``spare_71_flop`` D                16
+``spare_71_flop_q``          ``spare_71_flop``   ``spare_71_mux2`` A0,              152
+                                                 ``spare_84_aoi21`` A1 (and its
+                                                 scan load)
+``beat_26_n``                ``spare_84_aoi21``  ``rebuffer27190`` A                102
+============================ =================== ================================== =========
+
+The five flag nets are ``west_stall_set_n``, ``west_stall_set``,
+``west_stall_keep_n``, ``west_stall_hold_n`` and ``west_stall_next``, and
+the two select nets ``status_read_n`` and ``status_read``.
+
+The nets that the trial taps are given in the following table, with their
+loads in the final DEF of run T, the length of the new branch from the
+nearest pin of the net, and whether the net's route uses Metal4 or Metal5
+(section 17.3).
+
+=============================== ============================= ===== ====== ====== ========
+Net                             Function                      Loads After  Branch M4/M5
+                                                                           um
+=============================== ============================= ===== ====== ====== ========
+``net38104``                    ``west_tvalid``, buffered     1     2      107    yes
+``net15484``                    ``west_tready`` register Q    2     3      104    no
+``u_packet.parse_state[1]``     parser state                  4     5      90     yes
+``u_packet.parse_state[0]``     parser state                  6     7      105    yes
+``_011972_``                    STATUS write strobe           4     5      13     yes
+``net22127``                    write data bit 10             2     3      17     yes
+``net29465``                    block reset, active high      3     4      85     yes
+``_026605_``                    STATUS select                 3     4      157    no
+``_026558_``                    register source               3     4      136    yes
+``u_controller.result_request`` result request                2     3      141    no
+``_034817_``                    beat 0 header select          3     4      165    yes
+``_052886_``                    header bit 26 word            1     2      79     no
+=============================== ============================= ===== ====== ====== ========
+
+Two design pins move. ``u_packet.readback_data[10]`` D leaves
+``net26246`` for the MUX2 output, and ``net26246`` feeds the MUX2's A0
+instead. ``rebuffer27190`` A leaves ``net27189`` for the A21OI output, and
+``rebuffer27189`` is left without a load. Every tapped net holds at most 7
+loads after the tap, within the kit's limit. With the model of
+section 17.3, the path from W to F takes 2.73 ns (clock to Q, eight legs, four
+gates and setup) and the path from F to H 1.77 ns, against 6.06 ns.
+
+The following points are open in the trial:
+
+- The frame qualifier is the trial's reading of Design Review, S2. It takes
+  the parser state at the edge after the held beat, so a held beat in the
+  last beats of a frame or the first beat of a frame held at an idle parser
+  may be judged other than the RTL patch will judge it.
+- Register W sets the flag one edge after the held beat. The RTL patch must
+  hold the same register for the equivalence check to pass.
+- Eight of the twelve tapped nets route in part on Metal4 or Metal5, so
+  their branches may need a spare diode (section 17.3). Only the antenna
+  check of the change can tell.
+- Clock skew between W on the west running clock and F, and hold on the new
+  paths, were not computed.
+
+17.8 Layout results
+-------------------
+
+Figures of the closing run are given in ``runs/15_release_1_4.rst``.
