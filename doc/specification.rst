@@ -1936,4 +1936,24 @@ The following points are open in the trial:
 17.8 Layout results
 -------------------
 
-Figures of the closing run are given in ``runs/15_release_1_4.rst``.
+The figures of layout run T against the goals are given in the following
+table, from the own checks, the census and the whole sign-off (run 33).
+The runs that led to it are recorded in ``runs/15_release_1_4.rst``.
+
+====================================== ==================== ======================
+Figure                                 Goal or limit        Layout run T
+====================================== ==================== ======================
+setup slack, slow corner               at least 0 ns        +0.407 ns
+hold slack, fast corner                at least 0 ns        +0.081 ns
+idle standard-cell power, typical      at most 2.0 mW       1.935 mW (1.616 slow)
+full-load standard-cell power, typical at most 60.0 mW      58.228 mW (46.893 slow)
+idle against full load                 at most 15%          3.32% typical, 3.45%
+                                                            slow
+sign-off ``power_mw``                  at most 52.0         48.64
+clock insertion, every sink            at most 3.0 ns       2.052 ns
+static IR drop                         at most 3%           0.19%
+spare groups and cells                 section 17.6         176 groups, 3,546 cells
+farthest row point from a group        at most 150 um       134.9 um
+most loads on a signal net             at most 7            7
+final utilization                      n/a                  68.0%
+====================================== ==================== ======================

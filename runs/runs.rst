@@ -46,6 +46,11 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 26  8b6bbb8    sign-off    2          +0.388  0        +.049 3        0     1.97       14_one_signoff.rst
 27  8b6bbb8    sign-off    2          +0.159  0        +.091 11       0     2.06       14_one_signoff.rst
 28  8b6bbb8    release     2          +0.388  0        +.049 3        0     1.97       14_one_signoff.rst
+29  (draft)    GDS (Q)     2          +0.505  0        +.107 n/a      0     2.03       15_release_1_4.rst
+30  (draft)    GDS (S)     2          +0.506  0        +.110 n/a      0     2.03       15_release_1_4.rst
+31  93b74ca    GDS (T)     2          +0.535  0        +.112 4        0     2.03       15_release_1_4.rst
+32  93b74ca    layout      2          +0.407  0        +.081 4        n/a   2.03       15_release_1_4.rst
+33  93b74ca    sign-off    2          +0.407  0        +.081 4        0     2.03       15_release_1_4.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
 Runs 16 to 21 are the 180 MHz grade at a 5.555 ns clock, whose slack is
@@ -56,7 +61,14 @@ release run. Runs 22 and 23 give the flow's routed slack, runs 24 and 25
 that of sign-off. Runs 26 and 27 are the whole sign-off of 1.3 and of the
 grade in one ``make signoff`` invocation on a clean clone of commit
 8b6bbb8, which was ended before the ECO and 1.0, and run 28 is the release
-run of 1.3 after it. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
+run of 1.3 after it. Runs 29 to 33 are release 1.4, release 1.3 laid out again with spare cell
+groups. Runs 29 and 30 are layouts Q and S, built from working drafts of
+the flow of commit 93b74ca and replaced after their checks failed; layout
+R, between them, was replaced before it was judged. Run 31 is layout T,
+the release's own build, run 32 the layout checks of sign-off on it
+(``make signoff-layout-spare``, without DRC and LVS) and run 33 its whole
+sign-off. Runs 29 to 31 give the flow's routed slack, runs 32 and 33 that
+of sign-off. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
 17 was stopped after its clock tree.
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at
