@@ -126,11 +126,14 @@ Target                                                        Limit             
 ============================================================= ==================== ============================ =============================
 Setup at the slow corner, 160 MHz, 5% OCV, 190 ps             >= 0 ns              +0.482 ns                    sign-off ``slack``
 Hold at the fast corner, 50 ps                                >= 0 ns              +0.068 ns                    sign-off ``slack``
-Scan shift at 25 MHz, both modes clean                        >= 0 ns              +27.333 ns setup, +0.068 ns  sign-off ``slack`` (mode
-                                                                                   hold                         ``shift``)
+Scan shift at 25 MHz, both modes clean                        >= 0 ns              pass in run 14; figures of   sign-off ``slack`` (mode
+                                                                                   mode shift not recorded      ``shift``)
+                                                                                   (+27.333 / +0.085 ns on 1.0,
+                                                                                   run 10)
 Full scan                                                     every flop           12,976 flops on 16 chains of ``make eco-scan-shift``,
                                                                                    810 to 812                   ``make eco-floorplan-check``
-Clock gating                                                  coarse and fine      11 coarse, 1,683 fine gates  synthesis, power views
+Clock gating                                                  coarse and fine      1,683 gates: 11 coarse,      synthesis, power views
+                                                                                   1,672 fine
 Accumulators and position update in one cycle                 no multicycle        no multicycle exception in   sign-off ``exceptions``
                                                                                    the SDC
 Newton iteration, committed estimate to next                  <= 40 cycles         37 cycles                    ``make eco-newton-bound``

@@ -69,6 +69,12 @@ its own, as below, and the 1.0 and ECO halves rest on runs 12 and 14, whose
 layouts ``make gds`` and ``make eco-layout`` rebuild byte for byte at the
 release commit (runs record 10, section 5).
 
+Correction: runs record 10, section 5, gives the sums at commits 997b5e1 and
+507ae33, the last before the grade and the grade's layout commit, not at
+the release commit 564cac3. Run 20 built both layouts on a clean clone of
+564cac3 without recording their sums. The sums at later commits are those
+of ``make release-digests`` (``signoff/release_digests.txt``).
+
 4. Runs 20 and 21, Sign-off of the Grade
 ========================================
 
