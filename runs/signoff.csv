@@ -71,3 +71,21 @@ morecambe_ice_lp,setup_slack_ns,0.387754
 morecambe_ice_lp,synth_cells,105614
 morecambe_ice_lp,timed_endpoints,56115
 morecambe_ice_lp,wire_length_um,6.48163e+06
+morecambe_ice_spare,bench_busy_end_ns,52834
+morecambe_ice_spare,bench_busy_start_ns,3756
+morecambe_ice_spare,bench_eval_latency_cycles,719
+morecambe_ice_spare,bench_idle_end_ns,72863
+morecambe_ice_spare,bench_idle_start_ns,54113
+morecambe_ice_spare,bench_west_stall_cycles,0
+morecambe_ice_spare,cell_area_um2,2.02844e+06
+morecambe_ice_spare,core_area_um2,4.42613e+06
+morecambe_ice_spare,die_area_um2,4.61435e+06
+morecambe_ice_spare,excepted_endpoints,0
+morecambe_ice_spare,exceptions,1
+morecambe_ice_spare,hold_slack_ns,0.080907
+morecambe_ice_spare,period_ns,6.25
+morecambe_ice_spare,power_mw,48.6382
+morecambe_ice_spare,setup_slack_ns,0.407448
+morecambe_ice_spare,synth_cells,105614
+morecambe_ice_spare,timed_endpoints,56467
+morecambe_ice_spare,wire_length_um,6.60925e+06
