@@ -26,12 +26,12 @@ Release Product Commit  Content                            Whole runs Release ru
                                                                                    (``mutants``)
 1.1     160 MHz 656774f frame flag NEW_CONFIGURATION, ECO  14         15           signed off
                         on the routed 1.0 database
-1.2     180 MHz 564cac3 speed grade of 1.1 in the 1.1      20, 27     21           signed off
+1.2     180 MHz 564cac3 speed grade of 1.1 in the 1.1      20, 27, 35 21           signed off
                         outline, layout run N
 1.3     160 MHz 032915a idle-off coarse clock gates on 1.1 24, 26     25, 28       signed off
                         in the 1.1 outline, layout run P
-1.4     160 MHz pending release 1.3 laid out again with    33         none yet     not yet signed
-                        spare cell groups in the 1.1                               off (``record``)
+1.4     160 MHz b58ac91 release 1.3 laid out again with    33, 34     36           signed off
+                        spare cell groups in the 1.1
                         outline, layout run T
 ======= ======= ======= ================================== ========== ============ ================
 
@@ -208,7 +208,9 @@ signoff-release-grade`` in the same checkout) ended ``SIGNOFF PASS`` with 31
 checks passed, ``lock`` and ``record`` among them
 (``runs/11_release_1_2.rst``). Its whole run passed again in run 27, the
 first with the grade's own six ``[[fault]]`` entries, each of which made its
-check fail (``runs/14_one_signoff.rst``). ``make signoff`` over the three
+check fail (``runs/14_one_signoff.rst``), and again in run 35, in the
+first ``make signoff`` over several layouts that ran to its end
+(``runs/16_make_signoff_1_4.rst``). ``make signoff`` over the three
 layouts of that time was not completed in one invocation (section 7.1).
 
 4.3 Targets
@@ -365,22 +367,30 @@ MHz block on the chip.
 6.2 Sign-off
 ------------
 
-Release 1.4 is not yet signed off. Its whole sign-off (run 33, ``make
+Release 1.4 is signed off. Its first whole sign-off (run 33, ``make
 signoff-all-spare`` in the working tree whose files were those of commit
 93b74ca) passed 31 checks, ``frozen`` (1.1 pins, pin order and outline),
 its goals and its eight ``[[fault]]`` entries among them, and failed
-``record`` alone, because ``runs/signoff.csv`` holds no row for the 1.4
-configuration until a run with ``--record`` writes one. Every own check of
-1.4 passed on layout T (``make spare-own-checks``), the spare census among
-them. The one ``make signoff`` over its set and its release run come next.
-The runs are recorded in ``runs/15_release_1_4.rst``.
+``record`` alone, because ``runs/signoff.csv`` held no row for the 1.4
+configuration until a run with ``--record`` wrote one. Its whole run in
+one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e913ffe
+with ``build/`` a fresh link (run 34) ended ``SIGNOFF PASS`` with 30 checks
+passed, ``lock`` and ``record`` not applicable in the clone, and wrote the
+1.4 row, committed in b58ac91. Every own check of 1.4 passed in the same
+invocation, the spare census among them. Its release run (run 36,
+``signoff run signoff/morecambe_ice_spare.toml --release`` on a clean
+checkout of b58ac91 beside the lock folder, reading the invocation's
+layout) ended ``SIGNOFF PASS`` with 32 checks passed, ``lock``
+and ``record`` among them. The runs are recorded in
+``runs/15_release_1_4.rst`` and ``runs/16_make_signoff_1_4.rst``.
 
 6.3 Targets
 -----------
 
-The targets against release 1.4 are given in the README, from run 33 and
-the own checks of layout T, beside release 1.1. The runs are recorded in
-``runs/15_release_1_4.rst``.
+The targets against release 1.4 are given in the README, from run 34 and
+the own checks of its invocation, beside release 1.1; runs 33 and 36 gave
+the same figures. The runs are recorded in ``runs/15_release_1_4.rst`` and
+``runs/16_make_signoff_1_4.rst``.
 
 7. Whole Sign-off in One Invocation
 ===================================
@@ -407,7 +417,9 @@ Release Invocation                                   Result
 1.3     one invocation over four layouts on a clean  layouts rebuilt byte for byte, own checks of all four
         clone of 8b6bbb8 (runs 26 and 27)            passed, whole runs of 1.3 and the grade
                                                      ``SIGNOFF PASS``, ended before the ECO and 1.0
-1.4     the rule of section 7.2                      not yet run
+1.4     one invocation over five layouts on a clean  layouts rebuilt byte for byte, own checks of all five
+        clone of e913ffe, by the rule of section 7.2 passed, whole runs of 1.4 and the grade ``SIGNOFF
+        (runs 34 and 35)                             PASS``, in 6 h 35 min
 ======= ============================================ ========================================================
 
 Two whole runs side by side ran out of the machine's 47 GB when both

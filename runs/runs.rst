@@ -51,6 +51,9 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 31  93b74ca    GDS (T)     2          +0.535  0        +.112 4        0     2.03       15_release_1_4.rst
 32  93b74ca    layout      2          +0.407  0        +.081 4        n/a   2.03       15_release_1_4.rst
 33  93b74ca    sign-off    2          +0.407  0        +.081 4        0     2.03       15_release_1_4.rst
+34  e913ffe    sign-off    2          +0.407  0        +.081 4        0     2.03       16_make_signoff_1_4.rst
+35  e913ffe    sign-off    2          +0.159  0        +.091 11       0     2.06       16_make_signoff_1_4.rst
+36  b58ac91    release     2          +0.407  0        +.081 4        0     2.03       16_make_signoff_1_4.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
 Runs 16 to 21 are the 180 MHz grade at a 5.555 ns clock, whose slack is
@@ -68,7 +71,9 @@ R, between them, was replaced before it was judged. Run 31 is layout T,
 the release's own build, run 32 the layout checks of sign-off on it
 (``make signoff-layout-spare``, without DRC and LVS) and run 33 its whole
 sign-off. Runs 29 to 31 give the flow's routed slack, runs 32 and 33 that
-of sign-off. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
+of sign-off. Runs 34 and 35 are the whole sign-off of 1.4 and of the grade
+in one ``make signoff`` invocation on a clean clone of commit e913ffe, and
+run 36 is the release run of 1.4 after it. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
 17 was stopped after its clock tree.
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at

@@ -22,8 +22,10 @@ and the standard-cell area, spare cells included, per 40 um bin.
 ## Targets
 
 The targets are given in the following table for release 1.4, from its
-whole sign-off (run 33) and own checks on layout T, built from the layout
-inputs of commit 93b74ca, beside release 1.1, from
+whole sign-off in `make signoff` (run 34, the same figures as run 33), its
+release run 36 and the own checks of that invocation on layout T, built
+from the layout inputs of commit 93b74ca (`runs/16_make_signoff_1_4.rst`),
+beside release 1.1, from
 run 14 and its own checks at commit 656774f (`runs/08_eco_release_1_1.rst`).
 The limits are those of 1.1 and the goals those of 1.4. The checks of 1.1
 carry the prefix `eco-` in place of `spare-`.
@@ -57,22 +59,15 @@ clone that CI takes holds no tags. Every run that signs a release off ended
 |---|---|---|---|
 | 1.0 | 30350fb | layout run K | not signed off, because its release run 11 failed `mutants` alone (25 of 30 against 26) |
 | 1.1 | 656774f | frame flag NEW_CONFIGURATION, ECO on the routed 1.0 database | whole run 14 and release run 15 |
-| 1.2 | 564cac3 | 180 MHz speed grade of 1.1 in the 1.1 outline, layout run N | whole run 20 and release run 21, whole run again in run 27 |
+| 1.2 | 564cac3 | 180 MHz speed grade of 1.1 in the 1.1 outline, layout run N | whole run 20 and release run 21, whole run again in runs 27 and 35 |
 | 1.3 | 032915a | idle-off coarse clock gates on 1.1 at 160 MHz in the 1.1 outline, layout run P | whole run 24 and release run 25, both again in runs 26 and 28 |
-| 1.4 | pending (layout inputs 93b74ca) | release 1.3 laid out again with spare cell groups in the 1.1 outline, layout run T | not yet: whole run 33 passed every check but `record`, with `make signoff` and the release run to come |
+| 1.4 | b58ac91 | release 1.3 laid out again with spare cell groups in the 1.1 outline, layout run T | whole run 34 in `make signoff` and release run 36 (whole run 33 before them passed all but `record`) |
 
 `doc/release_history.rst` gives each release with its picture, figures and
 sign-off, and `runs/runs.rst` lists every run.
 
 ## Open items
 
-- Release 1.4 is not yet released. Its layout is closed and committed,
-  and its whole run 33 passed 31 checks and failed only `record`, since
-  `runs/signoff.csv` has no row for the 1.4 configuration until a run with
-  `--record` writes one. The one `make signoff` over its set
-  (whole runs of 1.4 and the grade, every layout rebuilt with its own
-  checks and sums) and the 1.4 release run come next
-  (`runs/15_release_1_4.rst`).
 - Release 1.0 stays open on `mutants`, with 25 of 30 caught against 26 in
   runs 10 to 12. Its five survivors change no port in any run that the
   specification allows (`signoff/pending`, `runs/05_mutant_survivors.rst`).
@@ -80,9 +75,9 @@ sign-off, and `runs/runs.rst` lists every run.
   the RTL ended INCONCLUSIVE at their 3,600 s budget. CI proves each netlist
   equal in two steps instead (`signoff/pending`, `runs/13_release_1_3.rst`,
   section 6, `runs/15_release_1_4.rst`, section 4).
-- No `make signoff` has run to its end yet. The last, with a whole run for
-  every layout, passed 1.3 and the grade (runs 26 and 27) and was ended
-  before the ECO and 1.0 (`runs/14_one_signoff.rst`).
+- `make signoff` runs no whole sign-off of the replaced releases 1.3, 1.1
+  and 1.0. It rebuilds their layouts byte for byte and runs their own
+  checks; their sign-off rests on their own runs (table above).
 - The spare cells take 2.0% of the cell area against about 1.3% in the
   plan (176 groups, not about 130), and the placement repair puts 150 of
   the spare flops' 352 tie pins on design tie cells. The census reads the
@@ -90,7 +85,8 @@ sign-off, and `runs/runs.rst` lists every run.
   along x and y to the group's cells it is 165.8 um
   (`doc/specification.rst`, section 17).
 - The sign-off's `rtl` check leaves some compare points to 20,000 random
-  cycles (761 of 42,098 in run 14), a count that varies from run to run.
+  cycles (763 of 42,110 in run 34 of 1.4), a count that varies from run to
+  run.
 - Scan order and chain lengths differ between releases, so the chip's test
   patterns must be generated from the netlist of the release that it takes.
 - The 180 MHz grade draws 16% more full-load power than 1.1, and its clock
@@ -132,8 +128,11 @@ that a later one replaces keeps the sign-off of its own release runs (1.0
 stays not signed off), and every invocation shows that its layout still
 rebuilds byte for byte (`make release-digests`). The whole run of every release remains a target of
 its own (`signoff-all`, `signoff-all-eco`, `signoff-all-grade`,
-`signoff-all-lp`, `signoff-all-spare`). The whole runs of 1.3 and the grade
-took 15,647 s together in runs 26 and 27 (`runs/14_one_signoff.rst`).
+`signoff-all-lp`, `signoff-all-spare`). Its one invocation on a clean clone
+of e913ffe took 6 h 35 min: 36 minutes of builds, then
+the whole runs of 1.4 (run 34, 9,734 s) and the grade (run 35, 11,820 s),
+both `SIGNOFF PASS`, with every own check and `make release-digests`
+passing (`runs/16_make_signoff_1_4.rst`).
 
 Make `build/` a link to a folder outside the checkout before a long run.
 Every stage redoes itself only when the content of its inputs changes.
