@@ -174,7 +174,9 @@ Bits        Field                 Meaning
 47:44       kind                  0 (result)
 43:32       sequence              result count since reset, first result 0,
                                   wraps at 4096
-31:16       sticky status         STATUS register after this evaluation
+31:16       sticky status         STATUS register after this evaluation; bit
+                                  26 is WEST_STALL (section 7.1), bits 31:27
+                                  are 0
 15:12       upper iterations      committed Newton updates, 0 to 8
 11:8        lower iterations      committed Newton updates, 0 to 8
 7:0         frame flags           flags of this evaluation alone (below)
@@ -314,11 +316,64 @@ Bit   Name               Set when
 7     CLAMPED            frame flag CLAMPED was set
 8     ERROR_SATURATED    frame flag ERROR_SATURATED was set
 9     REQUEST_SATURATED  frame flag REQUEST_SATURATED was set
-15:10 reserved           0
+10    WEST_STALL         a beat of a flux frame was held at the west port
+                         (section 7.1); release 1.5 and later
+15:11 reserved           0
 ===== ================== ====================================================
 
 A STATUS write that clears a flag in the same cycle as an event sets it
 leaves the flag set.
+
+7.1 West stall flag
+-------------------
+
+A beat is held at edge *n* when ``west_tvalid`` is 1 and ``west_tready`` is
+0 at that rising edge of ``clk``. A flux frame is held at the west port when
+its first beat waits in the block's input register because no grid copy is
+free (section 8.1); the input register and its skid slot then fill, and the
+beats behind them are held. WEST_STALL reports such holds. The holds that
+this datasheet prescribes for configuration packets (a header waiting while
+an evaluation runs or an east packet is open, section 8.3, or behind the
+reset notice) never set it, nor does a hold while ``rst_n`` is low or while
+the packet unit discards beats after a reset (section 8.6).
+
+The rules of the flag are given in the following table. Edge *n* is the
+last edge at which a beat is held before the hold ends.
+
+=================================== ==========================================
+Case                                Outcome
+=================================== ==========================================
+a flux frame's first beat leaves    WEST_STALL is set at edge *n* + 1, the
+the input register at edge *n*,     edge at which the held beat is
+and a beat is held at edge *n*      transferred; STATUS bit 10 reads 1 from
+                                    the cycle after edge *n* + 1
+a configuration header leaves the   WEST_STALL is unchanged
+input register at edge *n*, and a
+beat is held at edge *n*
+result header                       bit 26 is WEST_STALL as STATUS holds it in
+                                    the cycle in which the evaluation's
+                                    result is requested, the point at which
+                                    the other sticky flags are taken (bits
+                                    25:16)
+STATUS write with data bit 10 set   WEST_STALL is 0 from the edge at which
+                                    the write takes effect, as for the other
+                                    flags
+clearing write and setting edge     WEST_STALL stays set; an event wins as
+in the same cycle                   for the other flags (section 7). Through
+                                    the ports the two cannot meet, because
+                                    the write takes effect at the edge after
+                                    its data beat is parsed, and the packet
+                                    unit, then inside the configuration
+                                    packet, cannot have taken a frame's first
+                                    beat at that edge
+block reset (``rst_n`` low)         WEST_STALL is 0 after the reset, as every
+                                    STATUS flag (section 8.6), and stays 0
+                                    until a flux frame is held after the
+                                    reset notice and the NOP header
+=================================== ==========================================
+
+A source that never waits for a free grid copy therefore never sees
+WEST_STALL.
 
 8. Ordering Rules
 =================
@@ -476,4 +531,7 @@ Release Change
 1.0     first release
 1.1     result header bit 7 becomes frame flag NEW_CONFIGURATION (sections 4.2
         and 8.7); it was reserved and 0 in release 1.0
+1.5     STATUS bit 10 becomes the sticky flag WEST_STALL, copied into result
+        header bit 26 (sections 4.2, 7 and 7.1); both were reserved and 0
+        in releases 1.0 to 1.4
 ======= ========================================================================
