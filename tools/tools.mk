@@ -47,6 +47,11 @@ LAYOUT_OPTIONS_180 := tools/layout_options_180.tcl
 # Options that release 1.4 adds after its constraints and its fanout limit
 LAYOUT_OPTIONS_SPARE := tools/layout_options_spare.tcl
 
+# Router options of the release 1.5 ECO route, and the check of its spliced
+# wiring
+ROUTE_OPTIONS_METAL := tools/route_options_metal.tcl
+WIRING_CHECK        := tools/wiring_check.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
