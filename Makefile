@@ -1268,3 +1268,200 @@ CI_CORES ?= $(shell nproc)
 
 ci:
 	python3 scripts/ci_run.py --steps .ci/steps --cores $(CI_CORES) --log-dir build/ci
+
+# ----------------------------------------------------------------------------
+# Release 1.5: metal-only ECO on the routed 1.4 database
+# ----------------------------------------------------------------------------
+
+# Release 1.5 takes a copy of the 1.3 sources with the WEST_STALL patches on
+# top. Its layout is the routed 1.4 database with the new logic mapped onto
+# spare cells by hand, and only Metal1 to Metal3 and their vias rerouted.
+METAL_DIR     := build/metal
+METAL_BUILD   := $(METAL_DIR)/flow
+METAL_SOURCE  := $(METAL_DIR)/source
+METAL_DESIGN  := $(METAL_SOURCE)/design.json
+METAL_LISTS   := $(METAL_DIR)/lists
+METAL_PATCHES := $(sort $(wildcard eco/west_stall_*.patch))
+METAL_START   := $(SPARE_BUILD)
+METAL_CONFIG  := signoff/morecambe_ice_metal.toml
+
+.PHONY: metal-source metal-lists metal-equivalence metal-eco metal-gds
+
+metal-source: $(METAL_DESIGN)
+
+$(METAL_DIR)/source.digest: $(ECO_SOURCES) $(ECO_PATCHES) $(LP_PATCH) $(METAL_PATCHES) FORCE
+	$(call write_digest,)
+
+$(METAL_DESIGN): $(METAL_DIR)/source.digest | $(LP_DESIGN)
+	@rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	@cp -r $(LP_SOURCE)/. $(METAL_SOURCE)/
+	@for patch in $(METAL_PATCHES); do \
+	    echo "patch $$patch"; patch -s -p1 --forward -d $(METAL_SOURCE) < $$patch || exit 1; \
+	done
+	@find $(METAL_SOURCE) -name '*.orig' -delete
+	@sed -i 's|$(LP_SOURCE)/|$(METAL_SOURCE)/|g' $@ $(METAL_SOURCE)/tb/*.f
+	@python3 -c 'import json, sys; design = json.load(open("$@")); \
+	    files = design["files"] + design["bench"]["files"] + [design["model"]]; \
+	    other = [name for name in files if not name.startswith("$(METAL_SOURCE)/")]; \
+	    sys.exit(f"$@ names files outside the copy: {other}" if other else 0)'
+
+METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(METAL_LISTS)/%.f: tests/*/%.f $(METAL_DESIGN)
+	@mkdir -p $(@D)
+	sed 's|^rtl/|$(METAL_SOURCE)/rtl/|' $(filter %/$*.f,$^) > $@
+
+metal-lists: $(METAL_LISTS)/newton_bound_tb.f $(METAL_LISTS)/four_state_tb.f
+
+# The middle of the two-step equivalence is the 1.3 synthesis with the change
+# written into it in its own net names (scripts/eco_golden.py). The patched
+# sources are proved against it with the hints of that synthesis, and it is
+# proved against the routed layout.
+METAL_GOLDEN := $(METAL_BUILD)/1_synth_eco.v
+
+$(METAL_GOLDEN): $(SPARE_BUILD)/1_synth.v scripts/eco_golden.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_golden.py --synth $< --top $(TOP) --output $@
+
+METAL_EQUIV_RTL_DIR = $(realpath $(METAL_BUILD))/equivalence
+
+metal-equivalence: $(METAL_DESIGN) $(METAL_GOLDEN) $(EQUIV_JOB)
+	@rm -rf $(METAL_EQUIV_RTL_DIR) && mkdir -p $(METAL_EQUIV_RTL_DIR)/inputs $(METAL_BUILD)/logs
+	@cp $(METAL_GOLDEN) $(METAL_EQUIV_RTL_DIR)/inputs/netlist.v
+	@cp -r $(SPARE_BUILD)/1_synth/hints $(METAL_EQUIV_RTL_DIR)/inputs/hints
+	$(call logged,equivalence_reference,$(call EQUIV_REFERENCE,$(TOP),$(if $(LANES),LANES=$(LANES)), \
+	    $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),$(METAL_EQUIV_RTL_DIR)/inputs/reference.v, \
+	    $(METAL_EQUIV_RTL_DIR)/inputs/findings.txt,$(METAL_RTL_FILES)))
+	@sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	     -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	     $(EQUIV_JOB) > $(METAL_EQUIV_RTL_DIR)/job.yaml
+	$(call logged,equivalence,(cd $(METAL_EQUIV_RTL_DIR) && $(EQUIV_RUN) job.yaml))
+
+metal-equivalence: private LOGS := $(METAL_BUILD)/logs
+
+# ECO stages on the routed 1.4 database: the mapping, the scratch DEF with
+# all other wiring held, the route of the changed nets, the splice and the
+# database rebuilt from the spliced DEF.
+METAL_ECO    := $(METAL_BUILD)/6_1_eco.def $(METAL_BUILD)/6_1_eco_pins.txt
+METAL_FINAL  := $(METAL_BUILD)/6_final.odb $(METAL_BUILD)/6_final.v $(METAL_BUILD)/6_final.spef
+METAL_ENV     = FLOW_DIR=$(METAL_BUILD) REPORTS_DIR=$(METAL_BUILD)/reports
+
+$(METAL_ECO) $(METAL_BUILD)/6_3_routed.def $(METAL_BUILD)/6_final.def $(METAL_FINAL) \
+$(METAL_BUILD)/6_final.gds: private LOGS := $(METAL_BUILD)/logs
+$(METAL_ECO) $(METAL_BUILD)/6_3_routed.def $(METAL_BUILD)/6_final.def $(METAL_FINAL) \
+$(METAL_BUILD)/6_final.gds: private REPORTS := $(METAL_BUILD)/reports
+
+metal-eco: $(METAL_BUILD)/6_final.def
+
+$(METAL_BUILD)/6_1_eco.digest: $(METAL_START)/6_final.odb $(FLOW_COMMON) flow/metal_eco.tcl $(SDC_FILE) FORCE
+	$(call write_digest,$(LAYOUT_RUN))
+
+$(METAL_ECO) &: $(METAL_BUILD)/6_1_eco.digest
+	$(call logged,6_1_eco,env GRADE=160 LAYOUT_OPTIONS= $(METAL_ENV) ECO_START_DB=$(METAL_START)/6_final.odb \
+	    $(LAYOUT_RUN) flow/metal_eco.tcl)
+	@cat $(METAL_BUILD)/reports/6_1_eco_nets.txt
+
+$(METAL_BUILD)/6_2_scratch.def $(METAL_BUILD)/6_2_plan.txt &: $(METAL_ECO) scripts/held_masks.py $(TECH_LEF)
+	python3 scripts/held_masks.py scratch --patched $(METAL_BUILD)/6_1_eco.def --pins $(METAL_BUILD)/6_1_eco_pins.txt \
+	    --tech-lef $(TECH_LEF) --output $(METAL_BUILD)/6_2_scratch.def --plan $(METAL_BUILD)/6_2_plan.txt
+
+$(METAL_BUILD)/6_3_routed.def: $(METAL_BUILD)/6_2_scratch.def flow/metal_route.tcl flow/settings.tcl $(ROUTE_OPTIONS_METAL)
+	$(call logged,6_3_route,env $(METAL_ENV) ROUTE_OPTIONS='$(ROUTE_OPTIONS_METAL)' $(ROUTE_RUN) flow/metal_route.tcl)
+
+$(METAL_BUILD)/6_final.def: $(METAL_BUILD)/6_3_routed.def $(METAL_BUILD)/6_2_plan.txt scripts/held_masks.py
+	python3 scripts/held_masks.py splice --patched $(METAL_BUILD)/6_1_eco.def --routed $< \
+	    --plan $(METAL_BUILD)/6_2_plan.txt --output $@
+
+$(METAL_FINAL) &: $(METAL_BUILD)/6_final.def flow/metal_final.tcl flow/clock_report.tcl $(FLOW_COMMON) $(SDC_FILE) \
+                  $(WIRING_CHECK)
+	$(call logged,6_final,env GRADE=160 LAYOUT_OPTIONS= $(METAL_ENV) WIRING_CHECK='$(WIRING_CHECK)' \
+	    $(ROUTE_RUN) flow/metal_final.tcl)
+	@cat $(METAL_BUILD)/reports/6_final_summary.txt
+
+$(METAL_BUILD)/6_final.gds: $(METAL_BUILD)/6_final.def flow/gds.py $(KIT_FILES) $(STDCELL_GDS) $(SRAM_GDS)
+	$(call logged,6_gds,klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP))
+
+metal-gds: $(METAL_BUILD)/6_final.gds $(METAL_BUILD)/6_final.odb
+
+# Spare census of the 1.4 layout's groups on the 1.5 layout. The spares of
+# the mapping are used, every other one must still be free, and a signal net
+# may now take the kit's full fanout of 8.
+METAL_CENSUS_VARS = SPARE_DEF=$(METAL_BUILD)/6_final.def SPARE_TABLE=$(METAL_START)/spares.txt \
+                    SPARE_CHAINS=$(METAL_START)/scan_chains.txt MEASURE=$(METAL_DIR)/measure \
+                    LOGS=$(METAL_DIR)/measure/logs CENSUS_FLAGS='--used-from flow/metal_eco.tcl --max-fanout 8'
+
+.PHONY: metal-census metal-table metal-own-checks metal-views metal-equivalence-layout \
+        signoff-function-metal signoff-layout-metal signoff-all-metal signoff-release-metal
+
+metal-census:
+	@$(MAKE) --no-print-directory census-check $(METAL_CENSUS_VARS)
+
+# The group table with the used spares marked
+metal-table:
+	@$(MAKE) --no-print-directory spare-table $(METAL_CENSUS_VARS) \
+	    SPARE_TABLE_FLAGS='--used-from flow/metal_eco.tcl --release 1.5 --target metal-table' \
+	    SPARE_TABLE_OUT=doc/spare_table_1_5.rst
+
+# Own checks of the release, on its layout with the patched bench, with the
+# power goals of 1.4 and the census. The scan chains are those of 1.4.
+METAL_CHECK_VARS = GRADE=160 OUTLINE_DEF=$(SPARE_OUTLINE) MEASURE=$(METAL_DIR)/measure \
+                   LAYOUT_DEF=$(METAL_BUILD)/6_final.def LAYOUT_SPEF=$(METAL_BUILD)/6_final.spef \
+                   SCAN_CHAINS=$(METAL_START)/scan_chains.txt FLOORPLAN_DEF=$(METAL_BUILD)/6_final.def \
+                   DESIGN_JSON=$(METAL_DESIGN) NEWTON_LIST=$(METAL_LISTS)/newton_bound_tb.f \
+                   FOUR_STATE_LIST=$(METAL_LISTS)/four_state_tb.f FLOORPLAN_ENV='ROUTED_LAYOUT=1' \
+                   IDLE_POWER_GOALS='--idle-max-mw $(SPARE_IDLE_MAX_MW) --full-max-mw $(SPARE_FULL_MAX_MW) --limit $(SPARE_RATIO_PCT)' \
+                   LOGS=$(METAL_DIR)/measure/logs
+
+METAL_OWN_CHECKS := $(addprefix metal-,$(OWN_CHECKS)) metal-census
+
+.PHONY: $(addprefix metal-,$(OWN_CHECKS))
+
+$(addprefix metal-,$(OWN_CHECKS)): metal-%: metal-lists $(METAL_DESIGN)
+	@$(MAKE) --no-print-directory $* $(METAL_CHECK_VARS)
+
+metal-own-checks:
+	@$(call run_checks,$(METAL_OWN_CHECKS))
+
+# Hand-off views of the release, from its database
+METAL_VIEW_VARS = GRADE=160 VIEW_FLOW=$(METAL_BUILD) VIEW_DESIGN=$(METAL_DESIGN) VIEWS=$(METAL_DIR)/views \
+                  VIEWS_WORK=$(METAL_DIR)/views_work
+
+metal-views: $(METAL_DESIGN)
+	@$(MAKE) --no-print-directory views $(METAL_VIEW_VARS)
+
+# Second step of the equivalence: the routed netlist against the 1.3
+# synthesis with the change. The scan outputs are taken off both, as in
+# equivalence-layout.
+METAL_EQUIV_DIR = $(realpath $(METAL_BUILD))/equivalence_layout
+
+metal-equivalence-layout: $(METAL_GOLDEN) $(METAL_BUILD)/6_final.odb $(EQUIV_LAYOUT_JOB) flow/equivalence_netlist.tcl
+	@rm -rf $(METAL_EQUIV_DIR) && mkdir -p $(METAL_EQUIV_DIR)/inputs $(METAL_BUILD)/logs
+	$(call logged,equivalence_layout_netlist,env FLOW_DIR=$(METAL_BUILD) NETLIST_FILE=$(METAL_EQUIV_DIR)/inputs/netlist.v \
+	    REMOVED_PORTS='$(SCAN_OUTPUTS)' $(LAYOUT_RUN) flow/equivalence_netlist.tcl)
+	@sed -e '/^module $(TOP)(/,/);/s/, *$(SCAN_OUTPUTS));/);/' \
+	     -e 's/^\( *\)output \(\[[0-9]*:0\] \)\{0,1\}$(SCAN_OUTPUTS);/\1wire \2$(SCAN_OUTPUTS);/' \
+	     $(METAL_GOLDEN) > $(METAL_EQUIV_DIR)/inputs/golden.v
+	@if grep -qE '^ *output .*$(SCAN_OUTPUTS);|, *$(SCAN_OUTPUTS)\);' $(METAL_EQUIV_DIR)/inputs/golden.v; then \
+	    echo "FAIL $(SCAN_OUTPUTS) is still a port of the synthesized netlist"; exit 1; fi
+	@: > $(METAL_EQUIV_DIR)/inputs/empty.boxes
+	@sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	     -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	     $(EQUIV_LAYOUT_JOB) > $(METAL_EQUIV_DIR)/job.yaml
+	$(call logged,equivalence_layout,(cd $(METAL_EQUIV_DIR) && $(EQUIV_RUN) job.yaml))
+
+metal-equivalence-layout: private LOGS := $(METAL_BUILD)/logs
+
+# Sign-off of the release
+signoff-function-metal: $(METAL_DESIGN)
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/metal_function
+
+signoff-layout-metal: $(METAL_DESIGN)
+	signoff run $(METAL_CONFIG) \
+	    --only frozen,placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
+	    --out $(SIGNOFF_OUT)/metal_layout
+
+signoff-all-metal: $(METAL_DESIGN)
+	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/morecambe_ice_metal
+
+signoff-release-metal: $(METAL_DESIGN)
+	signoff run $(METAL_CONFIG) --release --out $(SIGNOFF_OUT)/release_metal

@@ -325,6 +325,21 @@ def read_chains(path):
     return chains
 
 
+def read_used(path, kinds):
+    """Spare cells that a change script names, and its spare names of no known kind"""
+    text = read_text(path, "change script")
+    used = {}
+    strange = set()
+    for name, group, kind in re.findall(r"\b(spare_(\d+)_(\w+))", text):
+        if kind in kinds:
+            used[name] = (int(group), kind)
+        elif not re.fullmatch(r"flop_q|low_\d+", kind):
+            strange.add(name)
+    if not used:
+        raise Unreadable(f"{path} names no spare cell")
+    return used, sorted(strange)
+
+
 def read_verilog(path):
     text = read_text(path, "netlist")
     instances = {}
@@ -383,7 +398,19 @@ def flop_ties(net, flop, plan):
     return ties
 
 
-def check_groups(census, net, plan, table, tie_count):
+def loose_tie(net, flop, pin, plan):
+    """Own tie cell that a change took off a used flop's pin"""
+    master, port = (plan["tie_low"], "L_LO") if pin == "D" else (plan["tie_high"], "L_HI")
+    prefix = f"{flop}_"
+    for name, component in net.layout.components.items():
+        if name.startswith(prefix) and name[len(prefix):].isdigit() and component["master"] == master:
+            output = net.net_of(name, port)
+            if output is None or not net.loads(output):
+                return name
+    return None
+
+
+def check_groups(census, net, plan, table, tie_count, used):
     layout = net.layout
     masters = net.masters
     expected = {kind: master for kind, master in plan["mix"]}
@@ -408,6 +435,11 @@ def check_groups(census, net, plan, table, tie_count):
         if flop is None:
             continue
         for pin, (tie_net, tie, fault) in flop_ties(net, flop, plan).items():
+            if tie is None and flop in used:
+                tie = loose_tie(net, flop, pin, plan)
+                if tie:
+                    counted.append(("tielo" if pin == "D" else "tiehi", tie))
+                continue
             loads = len(net.loads(tie_net)) if tie else 0
             if loads == 1:
                 counted.append(("tielo" if pin == "D" else "tiehi", tie))
@@ -467,14 +499,14 @@ def check_groups(census, net, plan, table, tie_count):
     return found
 
 
-def check_inputs(census, net, plan, found):
+def check_inputs(census, net, plan, found, used):
     faults = []
     tie_nets = {}
     tie_masters = {plan["tie_low"]: "L_LO", plan["tie_high"]: "L_HI"}
     for group in sorted(found):
         for kind, instance in sorted(found[group].items()):
             master = net.master(instance)
-            if kind == "flop" or master in tie_masters:
+            if kind == "flop" or master in tie_masters or instance in used:
                 continue
             for pin, (direction, use) in sorted(net.masters[master]["pins"].items()):
                 if direction != "INPUT" or use != "SIGNAL":
@@ -491,7 +523,7 @@ def check_inputs(census, net, plan, found):
                     continue
                 tie_nets[name] = len(net.loads(name))
         flop = found[group].get("flop")
-        if flop is None:
+        if flop is None or flop in used:
             continue
         for pin, (name, tie, fault) in flop_ties(net, flop, plan).items():
             if fault:
@@ -504,17 +536,18 @@ def check_inputs(census, net, plan, found):
     census.figure("spare_tie_nets", len(tie_nets))
     census.figure("spare_tie_net_most_loads", max(tie_nets.values(), default=0))
     census.judge("spare_inputs", faults,
-                 f"every spare input on a tie net, {len(tie_nets)} tie nets, at most "
-                 f"{max(tie_nets.values(), default=0)} loads each")
+                 f"every {'free ' if used else ''}spare input on a tie net, {len(tie_nets)} tie nets, at most "
+                 f"{max(tie_nets.values(), default=0)} loads each"
+                 + (f", {len(used)} used spares left out" if used else ""))
 
 
-def check_outputs(census, net, plan, found):
+def check_outputs(census, net, plan, found, used):
     faults = []
     checked = 0
     for group in sorted(found):
         for kind, instance in sorted(found[group].items()):
             master = net.master(instance)
-            if kind == "flop" or master in (plan["tie_low"], plan["tie_high"]):
+            if kind == "flop" or master in (plan["tie_low"], plan["tie_high"]) or instance in used:
                 continue
             for pin, (direction, use) in sorted(net.masters[master]["pins"].items()):
                 if direction != "OUTPUT":
@@ -525,7 +558,8 @@ def check_outputs(census, net, plan, found):
                 if loads:
                     faults.append(f"{instance} {pin} drives {len(loads)} load(s) on {name}: "
                                   f"{', '.join(show(load) for load in loads[:3])}")
-    census.judge("spare_outputs", faults, f"{checked} spare gate outputs without a load")
+    census.judge("spare_outputs", faults, f"{checked} {'free ' if used else ''}spare gate outputs without a load"
+                 + (f", {sum(1 for group, kind in used.values() if kind != 'flop')} used gates left out" if used else ""))
 
 
 def trace_back(net, name):
@@ -568,7 +602,26 @@ def trace_forward(net, name):
     return [], inverted
 
 
-def check_flop_scan(census, net, plan, found, chains):
+def reaches(net, name, wanted):
+    """Whether a net reaches a pin directly or through single-load buffers, and which buffer"""
+    loads = net.loads(name)
+    if wanted in loads:
+        return True, None
+    for load in loads:
+        if load[0] == "PIN":
+            continue
+        master = net.master(load[0])
+        if not (BUFFER_MASTER.match(master) or INVERTER_MASTER.match(master)):
+            continue
+        outputs = [pin for pin, (direction, use) in net.masters[master]["pins"].items() if direction == "OUTPUT"]
+        output = net.net_of(load[0], outputs[0]) if outputs else None
+        ends, inverted = trace_forward(net, output) if output else ([], False)
+        if ends == [wanted] and not inverted ^ bool(INVERTER_MASTER.match(master)):
+            return True, load
+    return False, None
+
+
+def check_flop_scan(census, net, plan, found, chains, used):
     faults = []
     place = {}
     for chain, flops in chains.items():
@@ -595,7 +648,16 @@ def check_flop_scan(census, net, plan, found, chains):
             wanted = (flops[index + 1], "SCD")
         else:
             wanted = ("PIN", f"{plan['scan_output']}[{chain}]")
-        if len(loads) != 1 or ends != [wanted] or inverted:
+        # A used flop's Q takes new loads beside its scan path.
+        if flop in used:
+            reached, through = reaches(net, q, wanted) if q else (False, None)
+            if not reached:
+                faults.append(f"{flop} Q drives {', '.join(show(l) for l in loads) or 'nothing'}, "
+                              f"none of which reaches {show(wanted)} (chain {chain})")
+            elif through:
+                buffered += 1
+                census.say(f"  spare_flop_scan: {flop} Q reaches {show(wanted)} through {show(through)}")
+        elif len(loads) != 1 or ends != [wanted] or inverted:
             faults.append(f"{flop} Q drives {', '.join(show(l) for l in loads) or 'nothing'}, "
                           f"reaching {', '.join(show(l) for l in ends) or 'nothing'}{' inverted' if inverted else ''}, "
                           f"not only {show(wanted)} (chain {chain})")
@@ -614,8 +676,11 @@ def check_flop_scan(census, net, plan, found, chains):
             faults.append(f"{flop} SCE comes from {show(driver) if driver else 'nothing'}"
                           f"{' inverted' if inverted else ''}, not port {plan['scan_enable']}")
     census.figure("spare_flops_scan_buffered", buffered)
+    taken = sum(1 for group in found if found[group].get("flop") in used)
+    reach = (f"Q of {checked - taken} free ones to the next scan input only and of {taken} used ones to it "
+             f"among their new loads" if used else "Q to the next scan input only")
     census.judge("spare_flop_scan", faults,
-                 f"{checked} spare flops in their chains, Q to the next scan input only, SCE from {plan['scan_enable']}")
+                 f"{checked} spare flops in their chains, {reach}, SCE from {plan['scan_enable']}")
 
 
 def check_flop_clock(census, net, plan, found, table):
@@ -657,7 +722,7 @@ def check_flop_clock(census, net, plan, found, table):
     census.judge("spare_flop_clock", faults, f"every spare flop on its planned clock, {running} on {clock_port}")
 
 
-def check_fanout(census, net):
+def check_fanout(census, net, limit):
     layout = net.layout
     checked = 0
     worst = (0, "")
@@ -675,7 +740,7 @@ def check_fanout(census, net):
         checked += 1
         if len(loads) > worst[0]:
             worst = (len(loads), name)
-        if len(loads) > SIGNAL_LOAD_LIMIT:
+        if len(loads) > limit:
             over.append((name, len(loads)))
     census.say(f"  signal_fanout: {len(layout.supply_nets)} special nets, {skipped['supply']} supply nets "
                f"and {skipped['clock']} clock nets left out")
@@ -683,9 +748,59 @@ def check_fanout(census, net):
     census.figure("signal_net_most_loads", worst[0])
     census.say(f"  signal_fanout: most loaded net {worst[1]} with {worst[0]} loads")
     census.figure("signal_nets_over_limit", len(over))
-    faults = [f"net {name} has {count} loads, limit {SIGNAL_LOAD_LIMIT}" for name, count in sorted(over)]
+    faults = [f"net {name} has {count} loads, limit {limit}" for name, count in sorted(over)]
     census.judge("signal_fanout", faults,
-                 f"{checked} signal nets, most {worst[0]} loads ({worst[1]}) <= {SIGNAL_LOAD_LIMIT}", limit=len(faults))
+                 f"{checked} signal nets, most {worst[0]} loads ({worst[1]}) <= {limit}", limit=len(faults))
+
+
+def check_used(census, net, plan, found, used, strange, path):
+    ties = {plan["tie_low"], plan["tie_high"]}
+    faults = [f"{name} of {path} is no cell of the spare mix" for name in strange]
+    present = {name for cells in found.values() for name in cells.values()}
+    for name in sorted(used, key=lambda name: (used[name][0], name)):
+        if name not in present:
+            faults.append(f"{name} of {path} is not in the layout")
+            continue
+        master = net.master(name)
+        pins = net.masters[master]["pins"]
+        if used[name][1] == "flop":
+            inputs, outputs = ["D"], []
+        else:
+            inputs = [pin for pin, (direction, use) in sorted(pins.items()) if direction == "INPUT" and use == "SIGNAL"]
+            outputs = [pin for pin, (direction, use) in sorted(pins.items()) if direction == "OUTPUT"]
+        for pin in inputs:
+            signal = net.net_of(name, pin)
+            drivers = net.drivers(signal) if signal else []
+            tied = [d for d in drivers if d[0] != "PIN" and net.master(d[0]) in ties]
+            if signal is None:
+                faults.append(f"{name} {pin} is not connected")
+            elif tied:
+                faults.append(f"{name} {pin} is on the tie net {signal} of {show(tied[0])}")
+            elif len(drivers) != 1:
+                faults.append(f"{name} {pin} on {signal} is driven by "
+                              f"{', '.join(show(d) for d in drivers) or 'nothing'}")
+        for pin in outputs:
+            signal = net.net_of(name, pin)
+            if not (net.loads(signal) if signal else []):
+                faults.append(f"{name} {pin} drives no load")
+
+    # Used and free cells of the mix by kind
+    kinds = {kind for kind, _ in plan["mix"]}
+    taken, free = {}, {}
+    for cells in found.values():
+        for kind, name in cells.items():
+            if kind in kinds:
+                counts = taken if name in used else free
+                counts[kind_key(kind)] = counts.get(kind_key(kind), 0) + 1
+    census.figure("spare_used_cells", sum(taken.values()))
+    census.figure("spare_used_groups", len({used[name][0] for name in used if name in present}))
+    census.figure("spare_free_cells", sum(free.values()))
+    for kind in dict.fromkeys(kind_key(kind) for kind, _ in plan["mix"]):
+        census.figure(f"spare_used_cells_{kind}", taken.get(kind, 0))
+        census.figure(f"spare_free_cells_{kind}", free.get(kind, 0))
+    census.judge("spare_used", faults,
+                 f"{len(used)} used spares of {path} in the layout, their inputs off the tie nets and "
+                 f"their outputs loaded")
 
 
 def group_boxes(net, found):
@@ -820,16 +935,25 @@ def run(census, args):
     gate_pins = sum(1 for kind, master in plan["mix"] if kind != "flop"
                     for direction, use in masters[master]["pins"].values()
                     if direction == "INPUT" and use == "SIGNAL")
-    found = check_groups(census, net, plan, table, -(-gate_pins // plan["tie_loads"]))
+    tie_count = -(-gate_pins // plan["tie_loads"])
+    used, strange = {}, []
+    if args.used_from:
+        kinds = [kind for kind, _ in plan["mix"]] + [f"tielo_{tie}" for tie in range(tie_count)]
+        used, strange = read_used(args.used_from, kinds)
+        census.say(f"READ used {args.used_from}: {len(used)} spares in "
+                   f"{len({group for group, _ in used.values()})} groups")
+    found = check_groups(census, net, plan, table, tie_count, used)
+    if args.used_from:
+        check_used(census, net, plan, found, used, strange, args.used_from)
 
     # Ties, outputs, flops
-    check_inputs(census, net, plan, found)
-    check_outputs(census, net, plan, found)
-    check_flop_scan(census, net, plan, found, chains)
+    check_inputs(census, net, plan, found, used)
+    check_outputs(census, net, plan, found, used)
+    check_flop_scan(census, net, plan, found, chains, used)
     check_flop_clock(census, net, plan, found, table)
 
     # Free loads, reach and the netlist
-    check_fanout(census, net)
+    check_fanout(census, net, args.max_fanout)
     check_reach(census, net, group_boxes(net, found), table, pitch, row_height)
     census.say("NOTE spare_dont_touch: the DEF does not hold dont_touch, so it is not checked here")
     if not os.path.exists(args.netlist):
@@ -847,6 +971,8 @@ def main():
     parser.add_argument("--spares-script", default="flow/spares.tcl")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pitch", type=float)
+    parser.add_argument("--used-from", help="change script whose text names the used spares")
+    parser.add_argument("--max-fanout", type=int, default=SIGNAL_LOAD_LIMIT)
     args = parser.parse_args()
     if args.netlist is None:
         args.netlist = os.path.splitext(args.layout)[0] + ".v"
