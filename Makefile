@@ -662,7 +662,9 @@ idle-power: layout-netlist $(GATE_MODELS)
 # Tests
 # ----------------------------------------------------------------------------
 
-UNIT_TESTS := $(basename $(notdir $(wildcard tests/units/*_tb.f)))
+# The register file test is of the 1.5 sources (metal-unit-tests).
+METAL_UNIT_TESTS := ice_register_file_tb
+UNIT_TESTS := $(filter-out $(METAL_UNIT_TESTS),$(basename $(notdir $(wildcard tests/units/*_tb.f))))
 TEST_LOGS  := build/tests
 
 model-test:
@@ -1312,6 +1314,18 @@ $(METAL_LISTS)/%.f: tests/*/%.f $(METAL_DESIGN)
 	sed 's|^rtl/|$(METAL_SOURCE)/rtl/|' $(filter %/$*.f,$^) > $@
 
 metal-lists: $(METAL_LISTS)/newton_bound_tb.f $(METAL_LISTS)/four_state_tb.f
+
+# Unit tests of the 1.5 sources. The same-cycle clear and event of the flag
+# cannot be driven from the ports, so it is tested here.
+.PHONY: metal-unit-tests
+
+metal-unit-tests: $(addprefix $(METAL_LISTS)/,$(addsuffix .f,$(METAL_UNIT_TESTS)))
+	@mkdir -p $(TEST_LOGS)
+	@for test in $(METAL_UNIT_TESTS); do \
+	    echo "unit test $$test"; \
+	    $(call SIMULATE,$(METAL_LISTS)/$$test.f,$$test,1) > $(TEST_LOGS)/$$test.log 2>&1 || { tail -20 $(TEST_LOGS)/$$test.log; exit 1; }; \
+	    tail -1 $(TEST_LOGS)/$$test.log; \
+	done
 
 # The middle of the two-step equivalence is the 1.3 synthesis with the change
 # written into it in its own net names (scripts/eco_golden.py). The patched
