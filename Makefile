@@ -284,6 +284,10 @@ readme-picture-lp: build/lp/flow/6_final.def flow/picture.py
 	$(call logged,readme_picture_lp,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout_lp.png -rd width=1500)
 
 # The same picture of release 1.4, the newest 160 MHz release
+readme-picture-metal: build/metal/flow/6_final.def build/metal/flow/6_2_plan.txt flow/picture.py
+	$(call logged,readme_picture_metal,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout_metal.png \
+	    -rd width=1500 -rd highlight=build/metal/flow/6_2_plan.txt)
+
 readme-picture-spare: build/spare/flow/6_final.def flow/picture.py
 	$(call logged,readme_picture_spare,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout_spare.png -rd width=1500)
 
@@ -779,7 +783,8 @@ run_checks = failed=0; for check in $(1); do \
              echo "$$failed of $(words $(1)) own checks failed"; [ $$failed -eq 0 ]
 
 .PHONY: own-checks eco-own-checks grade-own-checks signoff signoff-function signoff-layout signoff-all \
-        signoff-release signoff-early readme-picture readme-picture-grade readme-picture-lp readme-picture-spare model-test unit-tests ci
+        signoff-release signoff-early readme-picture readme-picture-grade readme-picture-lp readme-picture-spare \
+        readme-picture-metal model-test unit-tests ci
 
 own-checks:
 	@$(call run_checks,$(OWN_CHECKS))
@@ -792,7 +797,7 @@ grade-own-checks:
 
 # Every released layout is rebuilt and held to its recorded sums, and each
 # gets its own checks. Whole sign-off runs go to the newest release of each
-# product, the 160 MHz block (1.4) and the 180 MHz grade (1.2); a release
+# product, the 160 MHz block (1.5) and the 180 MHz grade (1.2); a release
 # that a later one replaces keeps the sign-off of its own release runs, and
 # its whole run stays a target of its own. The steps go side by side as
 # signoff/steps orders them, one whole run at a time within SIGNOFF_CORES.
@@ -802,7 +807,8 @@ SIGNOFF_CORES ?= 18
 SIGNOFF_TIMEOUT_S ?= 14400
 
 signoff:
-	$(MAKE) --no-print-directory gds eco-layout grade-gds eco-lists grade-description lp-gds lp-lists spare-gds
+	$(MAKE) --no-print-directory gds eco-layout grade-gds eco-lists grade-description lp-gds lp-lists spare-gds \
+	    metal-gds metal-lists
 	python3 scripts/ci_run.py --steps signoff/steps --cores $(SIGNOFF_CORES) --log-dir $(SIGNOFF_OUT)/steps \
 	    --timeout-s $(SIGNOFF_TIMEOUT_S)
 
@@ -1339,10 +1345,13 @@ $(METAL_GOLDEN): $(SPARE_BUILD)/1_synth.v scripts/eco_golden.py
 
 METAL_EQUIV_RTL_DIR = $(realpath $(METAL_BUILD))/equivalence
 
-metal-equivalence: $(METAL_DESIGN) $(METAL_GOLDEN) $(EQUIV_JOB)
+# The hints of the 1.3 synthesis lead to the 1.3 netlist, and without the
+# change in them the checker found no relation between the registers, so
+# each inner netlist takes the change too (scripts/eco_middles.py).
+metal-equivalence: $(METAL_DESIGN) $(METAL_GOLDEN) $(EQUIV_JOB) scripts/eco_middles.py
 	@rm -rf $(METAL_EQUIV_RTL_DIR) && mkdir -p $(METAL_EQUIV_RTL_DIR)/inputs $(METAL_BUILD)/logs
 	@cp $(METAL_GOLDEN) $(METAL_EQUIV_RTL_DIR)/inputs/netlist.v
-	@cp -r $(SPARE_BUILD)/1_synth/hints $(METAL_EQUIV_RTL_DIR)/inputs/hints
+	python3 scripts/eco_middles.py --hints $(SPARE_BUILD)/1_synth/hints --output $(METAL_EQUIV_RTL_DIR)/inputs/hints
 	$(call logged,equivalence_reference,$(call EQUIV_REFERENCE,$(TOP),$(if $(LANES),LANES=$(LANES)), \
 	    $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),$(METAL_EQUIV_RTL_DIR)/inputs/reference.v, \
 	    $(METAL_EQUIV_RTL_DIR)/inputs/findings.txt,$(METAL_RTL_FILES)))
@@ -1410,11 +1419,12 @@ METAL_CENSUS_VARS = SPARE_DEF=$(METAL_BUILD)/6_final.def SPARE_TABLE=$(METAL_STA
 metal-census:
 	@$(MAKE) --no-print-directory census-check $(METAL_CENSUS_VARS)
 
-# The group table with the used spares marked
+# The group table of the released block, with the used spares marked. The
+# 1.4 table goes to the build folder (make spare-table).
 metal-table:
 	@$(MAKE) --no-print-directory spare-table $(METAL_CENSUS_VARS) \
 	    SPARE_TABLE_FLAGS='--used-from flow/metal_eco.tcl --release 1.5 --target metal-table' \
-	    SPARE_TABLE_OUT=doc/spare_table_1_5.rst
+	    SPARE_TABLE_OUT=doc/spare_table.rst
 
 # Own checks of the release, on its layout with the patched bench, with the
 # power goals of 1.4 and the census. The scan chains are those of 1.4.

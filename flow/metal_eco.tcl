@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 # STATUS bit 10 goes in ahead of rebuffer26246, and header bit 26 ahead of
 # rebuffer27189.
 set new_nets {
-    west_beat_offered_n    {spare_75_inv_b Y}     {{spare_75_nor2_a A}}
+    west_beat_offered_n    {spare_75_nand2_a Y}   {{spare_75_nor2_a A}}
     west_beat_held         {spare_75_nor2_a Y}    {{spare_75_flop D}}
     west_stall_held_1      {spare_77_buf4 X}      {{spare_79_buf4 A}}
     west_stall_held_2      {spare_79_buf4 X}      {{spare_81_buf4 A}}
@@ -40,27 +40,28 @@ set new_nets {
 
 # Existing nets and the spare inputs that they gain
 set taps {
-    _011966_                         {{spare_75_inv_b A}}
+    west_tvalid                      {{spare_75_nand2_a A}}
+    _011966_                         {{spare_75_nand2_a B}}
     net15484                         {{spare_75_nor2_a B}}
-    spare_75_flop_q                  {{spare_77_buf4 A}}
+    west_stall_held                  {{spare_77_buf4 A}}
     net15538                         {{spare_95_nand2_b B}}
     net15535                         {{spare_95_nor2_a B}}
     _011972_                         {{spare_95_nand2_a A}}
-    u_packet.config_memory_write_data\[10\] {{spare_109_buf4 A}}
+    {u_packet.config_memory_write_data\[10\]} {{spare_109_buf4 A}}
     net62810                         {{spare_95_nor2_b B}}
-    spare_95_flop_q                  {{spare_95_aoi21 A1} {spare_82_mux2 A1} {spare_83_buf4 A}}
+    u_packet.register_file.west_stall {{spare_95_aoi21 A1} {spare_82_mux2 A1} {spare_83_buf4 A}}
     _056957_                         {{spare_82_mux2 A0}}
     _026637_                         {{spare_82_mux2 S}}
     u_controller.result_request      {{spare_71_mux2 S}}
-    spare_71_flop_q                  {{spare_71_mux2 A0} {spare_71_aoi21 A1}}
+    {u_output.header_status\[10\]}  {{spare_71_mux2 A0} {spare_71_aoi21 A1}}
     net26066                         {{spare_71_aoi21 A2}}
     _052886_                         {{spare_71_aoi21 B1}}
 }
 
-# A tapped net with wire on Metal4 or above keeps that wire, and a branch is
-# routed from one of its old pins, by default the nearest to the new loads.
-# These nets take another pin, where the nearest one cannot be reached past
-# the held wiring.
+# A tapped net with wire on Metal4 or above keeps that wire, and the router
+# adds a branch to it. It cleans the patches of such a net too, so a net
+# with patches above Metal3 is held whole instead, and its branch routed
+# from the old pin named here.
 set branch_anchors {
 }
 
@@ -93,6 +94,7 @@ proc find_net {name} {
 # The cells themselves stay where and what they are.
 set touched {}
 set moved_pins {}
+set renamed_nets {}
 proc join_pin {inst_name pin net} {
     set iterm [find_iterm $inst_name $pin]
     set inst [$iterm getInst]
@@ -111,6 +113,25 @@ proc join_pin {inst_name pin net} {
     $iterm connect $net
     $inst setDoNotTouch $keep
     lappend ::touched [$net getName]
+}
+
+# The three spare flops hold the registers W, F and H of the RTL. Their
+# output nets take the RTL's register names, which sign-off pairs registers
+# by; the cells keep their own names.
+set register_nets {
+    spare_75_flop_q west_stall_held
+    spare_95_flop_q u_packet.register_file.west_stall
+    spare_71_flop_q {u_output.header_status\[10\]}
+}
+foreach {old name} $register_nets {
+    if {[$block findNet $name] ne "NULL"} {
+        error "metal_eco: net $name exists already"
+    }
+    set net [find_net $old]
+    $net setDoNotTouch 0
+    $net rename $name
+    lappend touched $name
+    lappend renamed_nets $old $name
 }
 
 foreach {name driver loads} $new_nets {
@@ -193,6 +214,9 @@ foreach {name driver loads} $new_nets {
 }
 foreach {name anchor} $branch_anchors {
     puts $pins_file "anchor $name [join $anchor]"
+}
+foreach {old name} $renamed_nets {
+    puts $pins_file "renamed $old $name"
 }
 close $pins_file
 

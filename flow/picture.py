@@ -19,6 +19,7 @@ def_file = globals()["def_file"]
 image_file = globals()["image_file"]
 bin_size = float(globals().get("bin_size", "40"))
 width = int(globals().get("width", "1500"))
+highlight_file = globals().get("highlight", "")
 
 lef_files = [os.environ["STDCELL_LEF"]] + os.environ["SRAM_LEFS"].split()
 
@@ -140,6 +141,31 @@ for name, x, y in pins:
     index = next(i for i, (prefix, _, _) in enumerate(groups) if name.startswith(prefix))
     top.shapes(pin_layers[index]).insert(micron_box(x - mark, y - mark, x + mark, y + mark))
 
+# Wires of the nets named in the highlight file, drawn over the density
+wire_layer = layout.layer(300, 0)
+wire_count = 0
+if highlight_file:
+    names = set()
+    with open(highlight_file) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                names.add(re.sub(r"(?<!\\)([\[\]])", r"\\\1", line.split()[0]))
+    nets_text = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for block in re.finditer(r"^\s*- (\S+)(.*?);\s*$", nets_text, re.M | re.S):
+        if block.group(1) not in names:
+            continue
+        wire_count += 1
+        for layer_name, points in re.findall(r"(?:ROUTED|NEW) (Metal[1-3]) ((?:\( [-\d*]+ [-\d*]+ \) ?)+)", block.group(2)):
+            corners = []
+            for x, y in re.findall(r"\( ([-\d*]+) ([-\d*]+) \)", points):
+                x = corners[-1][0] if x == "*" else float(x) / dbu
+                y = corners[-1][1] if y == "*" else float(y) / dbu
+                corners.append((x, y))
+            for (x0, y0), (x1, y1) in zip(corners, corners[1:]):
+                top.shapes(wire_layer).insert(micron_box(min(x0, x1) - 3, min(y0, y1) - 3, max(x0, x1) + 3, max(y0, y1) + 3))
+    if not wire_count:
+        fail(f"picture: none of the nets of {highlight_file} is in {def_file}")
+
 # Legends below the die, density bands and then pin groups
 legend_y = die[1] - 160
 for index, (limit, _) in enumerate(bands):
@@ -154,6 +180,10 @@ for index, (_, _, text) in enumerate(groups):
     x0 = die[0] + index * 450
     top.shapes(pin_layers[index]).insert(micron_box(x0, legend_y, x0 + 60, legend_y + 60))
     top.shapes(label_layer).insert(pya.Text(text, pya.Trans(int((x0 + 80) / layout.dbu), int((legend_y + 15) / layout.dbu))))
+if wire_count:
+    x0 = die[0] + len(groups) * 450
+    top.shapes(wire_layer).insert(micron_box(x0, legend_y, x0 + 60, legend_y + 60))
+    top.shapes(label_layer).insert(pya.Text("wires of the change", pya.Trans(int((x0 + 80) / layout.dbu), int((legend_y + 15) / layout.dbu))))
 top.shapes(label_layer).insert(pya.Text(f"cell area per {bin_size:.0f} um bin, fill and decap left out",
                                         pya.Trans(int((die[0] + 1550) / layout.dbu), int((die[1] - 145) / layout.dbu))))
 
@@ -171,7 +201,7 @@ index = view.create_layout(False)
 view.active_cellview().layout().assign(layout)
 view.active_cellview().cell_name = "picture"
 
-colors = {1: ("#000000", -1), 2: ("#8c8c8c", 0), 3: ("#000000", -1)}
+colors = {1: ("#000000", -1), 2: ("#8c8c8c", 0), 3: ("#000000", -1), 300: ("#e6ab02", 0)}
 for number, (_, color) in enumerate(bands):
     colors[100 + number] = (color, 0)
 for number, (_, color, _) in enumerate(groups):
@@ -194,4 +224,4 @@ height = int(width * (die[3] - die[1] + 360) / (die[2] - die[0] + 80))
 view.save_image(image_file, width, height)
 
 print(f"picture: {len(cells)} cells in {columns} x {rows} bins of {bin_size:.0f} um, "
-      f"{len(macros)} macros, {len(pins)} pins > {image_file}")
+      f"{len(macros)} macros, {len(pins)} pins, {wire_count} highlighted nets > {image_file}")

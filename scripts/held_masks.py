@@ -276,8 +276,9 @@ def classify(pins, moved, new, anchors, net_routing, via_layers):
                 given = [pin for pin in old if (pin[0], pin[1]) == anchors[name]]
                 if not given:
                     sys.exit(f"held_masks: anchor {anchors[name]} is not an old pin of {name}")
-                anchor = given[0]
-            plan[name] = ("branch", (anchor, added))
+                plan[name] = ("pin", (given[0], added))
+            else:
+                plan[name] = ("branch", (anchor, added))
         else:
             plan[name] = ("full", None)
     return plan
@@ -314,6 +315,14 @@ def scratch(args):
         elif kind == "branch":
             # The router keeps a net's sound wires and adds what is missing.
             routed.append(block)
+        elif kind == "pin":
+            # The router cleans a loaded net's patches, also above Metal3, so
+            # such a net's wire is held whole under another name, and only a
+            # branch from one of its old pins to the new loads is routed.
+            anchor, added = detail
+            ends = " ".join(connection(inst, pin) for inst, pin, box in [anchor] + added)
+            routed.append(f"    - {name} {ends} + USE SIGNAL ;\n")
+            held.append(special_block(f"{name}__held", special_routing(routing, widths, extensions)))
     missing = set(planned) - {name for name, block in nets}
     if missing:
         sys.exit(f"held_masks: nets of the pin list not in the DEF: {sorted(missing)}")
@@ -334,10 +343,10 @@ def scratch(args):
         report.write("# net kind anchor\n")
         for name in sorted(plan):
             kind, detail = plan[name]
-            anchor = f"{detail[0][0]}/{detail[0][1]}" if kind == "branch" else "-"
+            anchor = f"{detail[0][0]}/{detail[0][1]}" if kind in ("branch", "pin") else "-"
             report.write(f"{name} {kind} {anchor}\n")
     print(f"held_masks: {len(held)} held nets, {len(routed)} routed nets "
-          f"({sum(1 for kind, detail in plan.values() if kind == 'branch')} branches, "
+          f"({sum(1 for kind, detail in plan.values() if kind in ('branch', 'pin'))} branches, "
           f"{sum(1 for kind, detail in plan.values() if kind == 'drop')} dropped)")
 
 
@@ -384,21 +393,34 @@ def covered(line, new_lines):
     return reach >= high
 
 
+def upper(line):
+    """A routing statement on a mask that the change must keep."""
+    words = line.split()
+    if words[0] not in LOW_LAYERS and line.endswith(")"):
+        return True
+    return not line.endswith(")") and words[-1][:4] not in ("Via1", "Via2")
+
+
 def check_branch(name, old, new):
-    """A branched net must keep its old wire, and its new wire lies on
-    Metal1 to Metal3 with their vias."""
+    """A branched net keeps every old wire and via above Metal3, and its new
+    wire lies on Metal1 to Metal3 with their vias. Its wire below may change,
+    since those masks change anyway."""
     old_lines = normal(old)
     new_lines = normal(new)
-    lost = sorted(line for line in set(old_lines) if not covered(line, set(new_lines)))
-    if lost:
-        sys.exit(f"held_masks: the route changed the old wire of {name}: {lost[:3]}")
-    # Pieces of an old wire that the router split count as old.
-    added = [line for line in new_lines if not covered(line, set(old_lines))]
-    for line in added:
-        words = line.split()
-        if words[0] not in LOW_LAYERS or (not line.endswith(")") and words[-1][:4] not in ("Via1", "Via2")):
-            sys.exit(f"held_masks: branch of {name} leaves Metal1 to Metal3: {line}")
-    return added
+    old_upper = {line for line in old_lines if upper(line)}
+    new_upper = {line for line in new_lines if upper(line)}
+    lost = sorted(line for line in old_upper if not covered(line, new_upper))
+    added = sorted(line for line in new_upper if not covered(line, old_upper))
+    # The router redraws the metal patches of a net that it loads. Above
+    # Metal3 its patches are dropped and the old ones go back, since no wire
+    # there changed; any other difference stops the build.
+    if [line for line in added if "RECT" not in line]:
+        sys.exit(f"held_masks: branch of {name} leaves Metal1 to Metal3: {added[:3]}")
+    if [line for line in lost if "RECT" not in line]:
+        sys.exit(f"held_masks: the route changed the wire of {name} above Metal3: {lost[:3]}")
+    if lost or added:
+        print(f"held_masks: {len(added)} patches of {name} above Metal3 dropped, {len(lost)} put back")
+    return [line for line in new_lines if line not in added] + lost
 
 
 def splice(args):
@@ -421,13 +443,15 @@ def splice(args):
             continue
         body, routing = split_block(block)
         new_routing = routed.get(name, "")
-        if kind in ("full", "branch") and not new_routing:
+        if kind in ("full", "branch", "pin") and not new_routing:
             sys.exit(f"held_masks: {name} has no wire in the routed DEF")
         if kind == "full":
             routing = new_routing
         elif kind == "branch":
-            added = check_branch(name, routing, new_routing)
-            routing = routing + "".join(f"\n      NEW {line}" for line in added)
+            routing = "\n      NEW ".join(check_branch(name, routing, new_routing))
+        elif kind == "pin":
+            check_branch(name, "", new_routing)
+            routing = routing + "\n      NEW " + new_routing
         elif kind == "drop":
             routing = ""
         if routing:

@@ -90,12 +90,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# 16 new nets, 15 tapped or rewired nets, 13 spare tie nets whose loads
+# 16 new nets, 16 tapped or rewired nets, 13 spare tie nets whose loads
 # change and 3 flop tie nets left without a load, from the ECO's net list
 # (build/metal/flow/6_2_plan.txt). Every other net is held in the route.
 [[goal]]
 figure = "nets_rerouted"
-max    = 47
+max    = 48
 
 # ----------------------------------------------------------------------------
 # Faults of the own checks

@@ -16,7 +16,7 @@ CENSUS_LOG     = $(LOGS)/spare_census.log
 # for example --used-from flow/metal_eco.tcl --max-fanout 8.
 CENSUS_FLAGS      ?=
 SPARE_TABLE_FLAGS ?=
-SPARE_TABLE_OUT   ?= doc/spare_table.rst
+SPARE_TABLE_OUT   ?= build/spare/spare_table.rst
 
 .PHONY: census-check spare-table
 
