@@ -16,14 +16,16 @@ set block [ord::get_db_block]
 # Mapping
 # ----------------------------------------------------------------------------
 
-# New nets: driver, then loads. Two design pins move: the read data of
-# STATUS bit 10 goes in ahead of rebuffer26246, and header bit 26 ahead of
-# rebuffer27189.
+# New nets: driver, then loads. A port must meet a buffer first, so
+# west_tvalid reaches the held-beat logic through the group's BUF_4. Two
+# design pins move: the read data of STATUS bit 10 goes in ahead of
+# rebuffer26246, and header bit 26 ahead of rebuffer27189.
 set new_nets {
     west_beat_offered_n    {spare_75_nand2_a Y}   {{spare_75_nor2_a A}}
     west_beat_held         {spare_75_nor2_a Y}    {{spare_75_flop D}}
     west_stall_held_1      {spare_77_buf4 X}      {{spare_79_buf4 A}}
     west_stall_held_2      {spare_79_buf4 X}      {{spare_81_buf4 A}}
+    west_stall_valid       {spare_75_buf4 X}      {{spare_75_nand2_a A}}
     west_stall_held_3      {spare_81_buf4 X}      {{spare_95_nand2_b A}}
     west_stall_write_data  {spare_109_buf4 X}     {{spare_95_nand2_a B}}
     west_stall_frame_n     {spare_95_nand2_b Y}   {{spare_95_nor2_a A}}
@@ -40,7 +42,7 @@ set new_nets {
 
 # Existing nets and the spare inputs that they gain
 set taps {
-    west_tvalid                      {{spare_75_nand2_a A}}
+    west_tvalid                      {{spare_75_buf4 A}}
     _011966_                         {{spare_75_nand2_a B}}
     net15484                         {{spare_75_nor2_a B}}
     west_stall_held                  {{spare_77_buf4 A}}

@@ -19,7 +19,8 @@ import sys
 # pin tied high, as the layout's spare flops are in functional mode.
 CELLS = [
     ("sg13g2_tiehi",     "west_stall_tie",   {"L_HI": "west_stall_one"}),
-    ("sg13g2_nand2_1",   "spare_75_nand2_a", {"A": "west_tvalid", "B": "_011966_", "Y": "west_beat_offered_n"}),
+    ("sg13g2_buf_4",     "spare_75_buf4",    {"A": "west_tvalid", "X": "west_stall_valid"}),
+    ("sg13g2_nand2_1",   "spare_75_nand2_a", {"A": "west_stall_valid", "B": "_011966_", "Y": "west_beat_offered_n"}),
     ("sg13g2_nor2_1",    "spare_75_nor2_a",  {"A": "west_beat_offered_n", "B": "west_tready",
                                               "Y": "west_beat_held"}),
     ("sg13g2_dfrbpq_1",  "spare_75_flop",    {"D": "west_beat_held", "CLK": "clk", "RESET_B": "west_stall_one",

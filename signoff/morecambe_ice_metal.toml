@@ -90,14 +90,14 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# 16 new nets, 16 tapped or rewired nets, 13 spare tie nets whose loads
+# 17 new nets, 16 tapped or rewired nets, 14 spare tie nets whose loads
 # change and 3 flop tie nets left without a load, from the ECO's net list
 # (build/metal/flow/6_2_plan.txt), and the old names of the 3 spare flop
 # outputs that take the RTL's register names. Every other net is held in the
 # route.
 [[goal]]
 figure = "nets_rerouted"
-max    = 51
+max    = 53
 
 # ----------------------------------------------------------------------------
 # Faults of the own checks
