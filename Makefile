@@ -1440,8 +1440,11 @@ METAL_OWN_CHECKS := $(addprefix metal-,$(OWN_CHECKS)) metal-census
 
 .PHONY: $(addprefix metal-,$(OWN_CHECKS))
 
+# The checks read the built layout and never rebuild it: the ECO stages'
+# rules point elsewhere in the check's own make, as a fault's copy of the
+# project lacks their large inputs.
 $(addprefix metal-,$(OWN_CHECKS)): metal-%: metal-lists $(METAL_DESIGN)
-	@$(MAKE) --no-print-directory $* $(METAL_CHECK_VARS)
+	@$(MAKE) --no-print-directory $* $(METAL_CHECK_VARS) METAL_BUILD=$(METAL_DIR)/checks
 
 metal-own-checks:
 	@$(call run_checks,$(METAL_OWN_CHECKS))
