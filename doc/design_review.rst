@@ -224,24 +224,31 @@ or run that covers it.
 |        | ``result_beat``, ``send_state``, a reset   |            | to 7 loads, one below the kit's limit; |                                |
 |        | leaf, ``write_data[10]`` and an address    |            | each group has a BUF_2 to move loads;  | signal nets of at most 7 loads |
 |        | bit, nets that repair filled to the kit's  |            | the ECO script of 1.5 reports fanout,  | in layout run T; the 1.5       |
-|        | fanout limit of 8, and a metal-only change |            | slew and load of each net that it      | sign-off's ``electrical``      |
-|        | can add no buffer (the 1.1 ECO put seven   |            | touches before routing.                | (release 1.5)                  |
-|        | nets over it).                             |            |                                        |                                |
+|        | fanout limit of 8, and a metal-only change |            | slew and load of each net that it      | report ``6_1_eco_nets.txt``    |
+|        | can add no buffer (the 1.1 ECO put seven   |            | touches before routing.                | (16 nets tapped, none over 7   |
+|        | nets over it).                             |            |                                        | loads), ``metal-census`` and   |
+|        |                                            |            |                                        | sign-off ``electrical`` in     |
+|        |                                            |            |                                        | runs 38, 39 and 44             |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
-| S2     | A flag set on every held beat is set in    | high       | The flag reports held beats of flux    | the 1.5 bench's workload and   |
-|        | every workload run, since the first        |            | frames; the workload clears STATUS     | directed cases (release 1.5,   |
-|        | configuration beat after reset waits       |            | after configuration and checks the     | not yet written)               |
-|        | behind the reset notice and fills the skid |            | flag over every frame; a directed case |                                |
-|        | slot.                                      |            | sets it with east backpressure.        |                                |
+| S2     | A flag set on every held beat is set in    | high       | The flag reports held beats of flux    | ``+test=workload`` (flag 0 in  |
+|        | every workload run, since the first        |            | frames; the workload clears STATUS     | every header and in STATUS),   |
+|        | configuration beat after reset waits       |            | after configuration and checks the     | ``+test=backpressure`` and     |
+|        | behind the reset notice and fills the skid |            | flag over every frame; a directed case | ``+test=reset`` (directed      |
+|        | slot.                                      |            | sets it with east backpressure.        | cases), the unit test          |
+|        |                                            |            |                                        | ``ice_register_file_tb``; the  |
+|        |                                            |            |                                        | flag set on every held beat    |
+|        |                                            |            |                                        | fails 11 of the 12 runs        |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 | S3     | One tie cell for a group's 25 inputs       | high       | At most 7 gate inputs to a tie cell,   | ``spare-census``, 1,056 spare  |
 |        | breaks the fanout limit, and repair then   |            | ties of its own for the flop, and the  | tie nets of at most 7 pins     |
 |        | hangs spare inputs on buffers that are not |            | tie repair run on the spare ties right | with no buffer in run T; the   |
 |        | ``dont_touch``.                            |            | after insertion.                       | sign-off's ``electrical``      |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
-| S4     | The plan's antenna length for a new wire   | low        | Block Specification, section 17.3,     | the 1.5 sign-off's ``antenna`` |
-|        | is about four times too long (about 200 um |            | gives the length per layer step; each  | and ``drc`` (release 1.5)      |
-|        | of Metal2 for a drive-1 input).            |            | group has two antenna diodes.          |                                |
+| S4     | The plan's antenna length for a new wire   | low        | Block Specification, section 17.3,     | ``check_antennas`` on ECO runs |
+|        | is about four times too long (about 200 um |            | gives the length per layer step; each  | U and V (no violation, no      |
+|        | of Metal2 for a drive-1 input).            |            | group has two antenna diodes.          | diode used), ``antenna`` in    |
+|        |                                            |            |                                        | runs 38, 39 and 44; ``drc``    |
+|        |                                            |            |                                        | not yet run to its end on 1.5  |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 | S5     | A spare flop with an open output cuts its  | low        | Each spare flop gets an output net at  | ``spare-scan-shift`` (13,156   |
 |        | scan chain, and a stitched output breaks a |            | insertion; the census allows only the  | flops) and ``spare-census``    |

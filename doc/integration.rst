@@ -551,8 +551,10 @@ OAI21, one MUX2, one XOR2, one BUF_4, one BUF_2, two antenna diodes and one
 scan flop with reset, with its tie cells. The cells are named
 ``spare_<group>_<kind>``, and the groups are numbered from south to north
 and then from west to east. The Spare Cell Groups table
-(``doc/spare_table.rst``, written by ``make spare-table`` from the final
-DEF) gives the place, clock and cells of each group. The groups by clock
+(``doc/spare_table.rst``, written by ``make metal-table`` from the final
+DEF of release 1.5, with the spares that 1.5 uses marked) gives the place,
+clock and cells of each group; ``make spare-table`` writes the same table of
+1.4 to ``build/spare``. The groups by clock
 are given in the following table.
 
 ============================================ ======
@@ -578,3 +580,80 @@ than about 200 um of Metal2 on a drive-1 input needs one of the group's
 antenna diodes or a jump to Metal3 (Block Specification, section 17.3). A
 spare flop takes a new reset by moving its ``RESET_B`` off its tie cell, and
 stays in its scan chain.
+
+15. Release 1.5 WEST_STALL
+==========================
+
+Release 1.5 is the routed 1.4 block with one metal-only change: STATUS bit
+10 and result header bit 26 become the sticky flag WEST_STALL (Interface
+Datasheet, section 7.1), built from spare cells (Block Specification,
+section 18). Its hand-off files come from ``make metal-views`` in
+``build/metal/views`` with the names and checks of section 8.
+
+15.1 What Stays Equal
+---------------------
+
+The pins, pin places, pin order, outline, TopMetal1 supply pins, port
+timing budgets and clock tree are those of release 1.4, so a chip built for
+1.4 takes 1.5 with no change to routing, constraints, test patterns or
+stream partners. Every cell of 1.4 stands with its master, place and
+orientation, and the scan chains are those of 1.4. The masks Via3, Metal4,
+Via4, Metal5, TopVia1 and TopMetal1 and every base layer are unchanged, and
+five masks change: Metal1, Via1, Metal2, Via2 and Metal3. Sign-off's
+``frozen`` check holds these against the 1.4 final DEF.
+
+15.2 Changed Bits
+-----------------
+
+The changed register and header bits are given in the following table. A
+receiver that treated the reserved bits as 0 sees WEST_STALL only after a
+frame was held, which a source that never waits for a free grid copy does
+not cause.
+
+==================== ======== ================================================
+Bit                  1.4      1.5
+==================== ======== ================================================
+STATUS bit 10        0        WEST_STALL, cleared by a STATUS write with data
+                              bit 10 set, and by reset
+result header bit 26 0        WEST_STALL as STATUS holds it when the result is
+                              requested
+==================== ======== ================================================
+
+15.3 Spares Used and Left
+-------------------------
+
+The change takes 20 spare cells in 9 groups: 3 flops, 6 BUF_4, 2 MUX2, 3
+NOR2, 3 NAND2, 2 A21OI and 1 inverter, in groups 71, 75, 77, 79, 81, 82,
+83, 95 and 109. No antenna diode is used. The Spare Cell Groups table
+(``doc/spare_table.rst``) marks them by group. The spares left for later
+changes are given in the following table.
+
+============== ====== ====== ======
+Kind           In 1.4 Used   Left
+============== ====== ====== ======
+scan flop      176    3      173
+BUF_4          176    6      170
+BUF_2          176    0      176
+MUX2           176    2      174
+XOR2           176    0      176
+inverter       352    1      351
+NAND2          352    3      349
+NOR2           352    3      349
+A21OI          176    2      174
+O21AI          176    0      176
+antenna diode  352    0      352
+============== ====== ====== ======
+
+Every signal net of 1.5 still has at most 7 loads, so a later change can
+tap any net once. The rules of section 14.4 hold for it, with the used
+spares taken out.
+
+15.4 Power
+----------
+
+The power of the hand-off windows is that of 1.4 within 0.01 mW: idle
+standard-cell power 1.935 mW and full load 58.227 mW at the typical corner
+(``make metal-idle-power`` on ECO run W), against 1.935 and 58.228 mW in
+1.4. The new
+logic switches only while a frame is held, and its three flops are on
+clocks that already ran in those windows.

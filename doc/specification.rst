@@ -1489,7 +1489,8 @@ cells (section 17.4). Detailed placement moves 1,941 of the 2,464 spare
 gates by at most 19.0 um between ``3_1_spares.def`` and the final DEF, so a
 group's cells spread over a few rows around their places. The listing of
 every group with its place and clock is the Spare Cell Groups table
-(``doc/spare_table.rst``, written by ``make spare-table``).
+(``doc/spare_table.rst``, written from the 1.5 layout by ``make
+metal-table``, which marks the spares that release 1.5 uses).
 
 17.3 Pitch from reach
 ---------------------
@@ -1957,3 +1958,214 @@ farthest row point from a group        at most 150 um       134.9 um
 most loads on a signal net             at most 7            7
 final utilization                      n/a                  68.0%
 ====================================== ==================== ======================
+
+18. Release 1.5 Metal-Only ECO
+==============================
+
+18.1 Scope
+----------
+
+Release 1.5 adds the sticky flag WEST_STALL in STATUS bit 10 and result
+header bit 26 (Interface Datasheet, section 7.1) to the routed 1.4 block by
+a change of Metal1, Via1, Metal2, Via2 and Metal3 alone. Every cell of 1.4
+keeps its master and place, the masks from Via3 up are those of 1.4, and the
+outline, pins, limits and ``func`` period are those of 1.4 (section 17). The
+sources are the 1.3 sources with ``eco/west_stall_rtl.patch`` and its model
+and bench patches, copied to ``build/metal/source`` by ``make metal-source``.
+The layout is built in ``build/metal/flow`` by the ``metal-*`` targets, from
+``build/spare/flow/6_final.odb``, and judged by
+``signoff/morecambe_ice_metal.toml``. The figures of this section come from
+ECO run W, the final DEF ``build/metal/flow/6_final.def`` with its reports.
+
+18.2 Registers of the change
+----------------------------
+
+The RTL patch holds one register for each spare flop that the layout uses,
+so that each register of the layout has its twin in the RTL. The registers
+are given in the following table.
+
+===== ====================================== ============ ==========================================
+Name  RTL register                           Clock        Next state
+===== ====================================== ============ ==========================================
+W     ``west_stall_held``                    ``clk``      ``west_tvalid`` and not ``west_tready``
+                                                          with the west skid slot full
+F     ``u_packet.register_file.west_stall``  ``clk``      0 in reset, else (F and not a STATUS
+                                                          write with data bit 10) or (W and parser
+                                                          state FRAME)
+H     ``u_output.header_status[10]``         output unit  F when ``result_request`` is 1, else H
+===== ====================================== ============ ==========================================
+
+W takes no reset, because F is reset and its set term needs the parser in
+FRAME, which the reset leaves. Out of reset ``west_tready`` is low only while
+the skid slot is full, so the slot term changes nothing at the ports. It is
+there because the gate input that the layout takes next to the skid buffer,
+``_011966_``, is the slot or the west handshake. STATUS bit 10 reads F, and
+header bit 26 reads H. The output nets of the three spare flops take the
+names of these registers (``west_stall_held``,
+``u_packet.register_file.west_stall`` and ``u_output.header_status[10]``),
+so that sign-off pairs them with the RTL, and the flops keep their spare
+names.
+
+18.3 Mapping onto spares
+------------------------
+
+The change takes 20 spare cells in 9 groups of layout run T, as the tables
+``new_nets`` and ``taps`` of ``flow/metal_eco.tcl`` give them. The cells are
+given in the following table.
+
+========= ===================================================== =============================
+Group     Cells                                                 Function
+========= ===================================================== =============================
+75        ``flop`` (W), ``buf4``, ``nand2_a``, ``nor2_a``       held beat, with
+                                                                ``west_tvalid``
+                                                                buffered
+77, 79,   ``buf4``                                              repeaters from W to group 95,
+81                                                              legs of about 290 um
+95        ``flop`` (F), ``nand2_a``, ``nand2_b``, ``nor2_a``,   the flag
+          ``nor2_b``, ``aoi21``
+109       ``buf4``                                              write data bit 10 from its
+                                                                register to group 95
+82        ``mux2``                                              STATUS read data bit 10
+83        ``buf4``                                              repeater from F to group 71
+71        ``flop`` (H), ``mux2``, ``aoi21``, ``inv_a``          header copy and bit 26
+========= ===================================================== =============================
+
+The new nets are given in the following table, with their routed length.
+
+============================ ==================== ======================== =======
+New net                      Driver               Loads                    um
+============================ ==================== ======================== =======
+``west_stall_valid``         ``spare_75_buf4``    ``spare_75_nand2_a`` A   20.0
+``west_beat_offered_n``      ``spare_75_nand2_a`` ``spare_75_nor2_a`` A    16.4
+``west_beat_held``           ``spare_75_nor2_a``  ``spare_75_flop`` D      3.9
+``west_stall_held_1`` to     ``buf4`` of 77, 79,  ``buf4`` of 79, 81,      318.3,
+``_3``                       81                   ``spare_95_nand2_b`` A   292.1,
+                                                                           294.2
+``west_stall_write_data``    ``spare_109_buf4``   ``spare_95_nand2_a`` B   713.3
+``west_stall_frame_n``,      gates of group 95    the next gate, the       3.9 to
+``west_stall_set``,                               flop's D                 25.6
+``west_stall_clear_n``,
+``west_stall_hold_n``,
+``west_stall_next``
+``west_stall_read_data``     ``spare_82_mux2``    ``rebuffer26246`` A      150.3
+``west_stall_flag_1``        ``spare_83_buf4``    ``spare_71_mux2`` A1     296.5
+``west_stall_header_next``   ``spare_71_mux2``    ``spare_71_flop`` D      24.4
+``header_bit_26_n``          ``spare_71_aoi21``   ``spare_71_inv_a`` A     12.2
+``header_bit_26``            ``spare_71_inv_a``   ``rebuffer27189`` A      117.2
+============================ ==================== ======================== =======
+
+The existing nets that the change taps are given in the following table,
+with their loads in 1.4 and 1.5. A net whose wire lies on Metal1 to Metal3
+alone is routed anew. A net with wire on Metal4 or above keeps all its wire,
+and a branch to the new load is added on Metal2 and Metal3 (section 18.4).
+
+========================================== ================================ ====== ====== ======
+Net                                        Function                         1.4    1.5    Route
+========================================== ================================ ====== ====== ======
+``west_tvalid``                            port to its first buffer         1      2      branch
+``_011966_``                               skid slot or west handshake      3      4      anew
+``net15484``                               ``west_tready`` register         2      3      anew
+``west_stall_held``                        W, was ``spare_75_flop_q``       1      2      branch
+``net15538``, ``net15535``                 parser state bits 1 and 0        4, 2   5, 3   anew
+``_011972_``                               STATUS write strobe              4      5      branch
+``u_packet.config_memory_write_data[10]``  write data bit 10, register      2      3      anew
+``net62810``                               block reset, active high         4      5      anew
+``u_packet.register_file.west_stall``      F, was ``spare_95_flop_q``       1      4      anew
+``_026637_``                               STATUS read select with source   4      5      branch
+``_056957_``                               read data bit 10 before          1      1      anew
+``u_controller.result_request``            result request                   2      3      anew
+``u_output.header_status[10]``             H, was ``spare_71_flop_q``       1      3      anew
+``net26066``                               beat 0 header select             6      7      anew
+``_052886_``                               header bit 26 word before        1      1      anew
+========================================== ================================ ====== ====== ======
+
+Two design pins move. ``rebuffer26246`` A leaves ``_056957_`` for the MUX2
+output, and ``rebuffer27189`` A leaves ``_052886_`` for the inverter that
+follows the A21OI. Every signal net holds at most 7 loads after the change,
+one under the kit's limit of 8.
+
+The mapping differs from the trial of section 17.7 where the trial's net
+could not be kept. Every copy of write data bit 10 near group 95 and the
+trial's reset net have wire on Metal4, and rerouting them on Metal1 to
+Metal3 would change Metal4. The write data are therefore taken at their
+register through the repeater of group 109, and the reset from
+``net62810``. ``net27189`` has wire on Metal4 too, so header bit 26 enters
+ahead of ``rebuffer27189`` with an A21OI and an inverter instead of ahead of
+``rebuffer27190``. The read path uses the STATUS read select ``_026637_``,
+which carries the register source already, where the trial built it from
+two nets. Legs of about 290 um need four repeaters where the trial had ten.
+Every net that carries ``west_tvalid`` has wire on Metal4 and Metal5, so W
+takes it from the port net by a branch (section 18.4), through the group's
+BUF_4, since a port must meet a buffer before any logic.
+
+18.4 Route with held masks
+--------------------------
+
+The router moves neighbouring wires when it routes a net, so the changed
+nets are routed in a session of their own in which every other net is held.
+The stages are given in the following table.
+
+============================= ================================================== ==============================
+Stage                         Work                                               Output
+============================= ================================================== ==============================
+``6_1_eco``                   the mapping on the routed 1.4 database, with       ``6_1_eco.def``,
+(``flow/metal_eco.tcl``)      fanout, load and slew of every net touched         ``reports/6_1_eco_nets.txt``
+``6_2_scratch``               every untouched net as a special net whose         ``6_2_scratch.def``,
+(``scripts/held_masks.py``)   shapes are its wires; the changed nets without     ``6_2_plan.txt``
+                              wire, save the branched nets, which keep theirs
+``6_3_route``                 global and detailed route of the 47 changed nets   ``6_3_routed.def``
+(``flow/metal_route.tcl``)    that keep a wire, on Metal2 and Metal3
+``6_final`` splice            the routed wires into ``6_1_eco.def``; a           ``6_final.def``
+(``scripts/held_masks.py``)   branched net must keep every old wire, and no
+                              new wire or via may lie above Metal3
+``6_final``                   the database rebuilt from the spliced DEF, rule    ``6_final.odb``, ``.v``,
+(``flow/metal_final.tcl``)    check, wiring check, antennas, extraction and      ``.spef``, reports
+                              timing
+============================= ================================================== ==============================
+
+The 50 nets of the plan are the 17 new nets, the 16 tapped or rewired
+nets, the 14 spare tie nets that lose a load and the 3 tie nets of the used
+flops' D pins, which lose their only load and their wire. With the old
+names of the three renamed flop outputs they make the ``nets_rerouted``
+goal of 53. The router redraws the metal patches of the nets
+that keep their wire, also on Metal4; the splice puts the old patches above
+Metal3 back and drops the new ones, and any other change above Metal3 stops
+the build. The rule check of the whole block found no
+violation, the wiring check no open or overlap, and ``check_antennas`` no
+violation, so no spare diode is used (Design Review, S4).
+
+18.5 Timing of the change
+-------------------------
+
+The new paths at the slow corner for setup and the fast corner for hold,
+from ``reports/6_final_west_stall.txt`` of ECO run W, are given in the
+following table.
+
+======================================== ================ ===============
+Path                                     Setup slack (ns) Hold slack (ns)
+======================================== ================ ===============
+``west_tvalid`` to W                     +1.529           +0.200
+W to F                                   +3.522           n/a
+F to F                                   n/a              +0.374
+F to H                                   +4.279           n/a
+H to H                                   n/a              +0.271
+STATUS read data bit 10                  +2.489           +0.442
+header bit 26, ``skid_data[26]``         +1.543           +0.437
+header bit 26, ``output_data[26]``       +1.197           +0.273
+======================================== ================ ===============
+
+The clock tree is that of 1.4: the used spare flops were sinks of it
+already, and the insertion delay is 2.052 ns as in 1.4.
+
+18.6 Equivalence
+----------------
+
+The routed netlist is proved equal to the patched sources in two steps.
+``scripts/eco_golden.py`` writes the change into the 1.3 synthesis in that
+netlist's own names (``build/metal/flow/1_synth_eco.v``), and
+``scripts/eco_middles.py`` writes it into the inner netlists of the 1.3
+synthesis that guide the checker. ``make metal-equivalence`` proves the
+patched sources equal to that netlist, and ``make metal-equivalence-layout``
+proves it equal to the routed netlist. The same netlist is the synthesized
+netlist of the sign-off configuration. The runs and their times are given in
+``runs/17_release_1_5.rst``, section 6.

@@ -54,6 +54,15 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 34  e913ffe    sign-off    2          +0.407  0        +.081 4        0     2.03       16_make_signoff_1_4.rst
 35  e913ffe    sign-off    2          +0.159  0        +.091 11       0     2.06       16_make_signoff_1_4.rst
 36  b58ac91    release     2          +0.407  0        +.081 4        0     2.03       16_make_signoff_1_4.rst
+37  7460da7    GDS (U)     2          +0.535  0        +.112 n/a      0     2.03       17_release_1_5.rst
+38  (draft)    layout      2          +0.400  0        +.081 n/a      n/a   2.03       17_release_1_5.rst
+39  7460da7    sign-off    2          +0.400  0        +.081 n/a      n/a   2.03       17_release_1_5.rst
+40  409bf5c    GDS (V)     2          +0.535  0        +.112 n/a      0     2.03       17_release_1_5.rst
+41  409bf5c    partial     2          n/a     n/a      n/a   n/a      n/a   2.03       17_release_1_5.rst
+42  409bf5c    layout      2          n/a     n/a      n/a   n/a      n/a   2.03       17_release_1_5.rst
+43  786d759    GDS (W)     2          +0.535  0        +.112 n/a      0     2.03       17_release_1_5.rst
+44  786d759    partial     2          +0.400  0        +.081 n/a      n/a   2.03       17_release_1_5.rst
+45  6044d18    faults      2          n/a     n/a      n/a   n/a      n/a   2.03       17_release_1_5.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
 Runs 16 to 21 are the 180 MHz grade at a 5.555 ns clock, whose slack is
@@ -73,7 +82,15 @@ the release's own build, run 32 the layout checks of sign-off on it
 sign-off. Runs 29 to 31 give the flow's routed slack, runs 32 and 33 that
 of sign-off. Runs 34 and 35 are the whole sign-off of 1.4 and of the grade
 in one ``make signoff`` invocation on a clean clone of commit e913ffe, and
-run 36 is the release run of 1.4 after it. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
+run 36 is the release run of 1.4 after it. Runs 37 and 40 are the
+metal-only ECO of release 1.5 on layout T, whose routes hold every other
+net, so they have no overflow figure. Run 38 is the layout checks of
+sign-off on run 37, run 39 its whole sign-off, stopped in the DRC decks
+after ``gatesim`` and ``rtl`` failed, run 41 the ``frozen``, ``equiv``,
+``gatesim`` and ``rtl`` checks on run 40, run 42 the other checks but DRC
+and the function checks on run 40, stopped after ``electrical`` failed, run
+43 the ECO that mends it, run 44 those checks on run 43 and run 45 the
+``faults`` check again after the own checks stopped rebuilding the layout. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
 17 was stopped after its clock tree.
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at

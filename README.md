@@ -10,8 +10,11 @@ one flat block in IHP SG13G2 at 160 MHz with eleven single-port SRAM macros
 and two interpolation lanes (`LANES` = 2). Release 1.4, the 160 MHz block
 that chip integration takes, is release 1.3, the block with idle-off clock
 gates, laid out again with spare cells over the standard-cell area, so that
-a later logic change can be made in metal alone. Release 1.2 is a 180 MHz
-speed grade in the same outline and pins.
+a later logic change can be made in metal alone. Release 1.5, which is built
+and judged but not yet released, is that change: the sticky flag
+WEST_STALL on spare cells of the routed 1.4 block, with only Metal1 to
+Metal3 and their vias changed. Release 1.2 is a 180 MHz speed grade in the
+same outline and pins.
 
 ![Floorplan of release 1.4](doc/layout_spare.png)
 
@@ -71,6 +74,18 @@ sign-off, and `runs/runs.rst` lists every run.
 - Release 1.0 stays open on `mutants`, with 25 of 30 caught against 26 in
   runs 10 to 12. Its five survivors change no port in any run that the
   specification allows (`signoff/pending`, `runs/05_mutant_survivors.rst`).
+- Release 1.5 is built (ECO run W) but not yet released. Its whole run 39
+  on the first mapping (run U) failed `gatesim` and `rtl`, which showed a
+  mapping fault and unpaired register names, and run 42 on the second
+  mapping (run V) failed the port buffer rule. Run W mends all three, and
+  run 44 passed every check on it but DRC and the function checks, which
+  passed in run 39 on the same sources; its `goals` check could not read
+  the two bench figures that only the bench check measures, and its
+  `faults` check, repeated in run 45 after a fix of the own checks, caught
+  all nine faults (`runs/17_release_1_5.rst`). No DRC deck has run to its end on a 1.5
+  layout yet. The one `make signoff` that whole-runs 1.5 and its release
+  run are still to come, and until then 1.4 stays the released 160 MHz
+  block.
 - The direct equivalence checks of the 1.3 and 1.4 routed netlists against
   the RTL ended INCONCLUSIVE at their 3,600 s budget. CI proves each netlist
   equal in two steps instead (`signoff/pending`, `runs/13_release_1_3.rst`,
@@ -102,37 +117,42 @@ synthesis, layout, simulation and equivalence tools of `tools/README.rst`,
 where alone they are named, OpenROAD, KLayout, Verilator, Yosys with sby,
 and the IHP SG13G2 kit under `$PDK_ROOT`.
 
-| Command | What it does |
-|---|---|
-| `make ci` | the test command, which runs the steps of `.ci/steps` side by side within the machine's cores, with each step's log and time in `build/ci/`. It takes releases 1.4 and 1.2 through routing, with the 1.0 and 1.1 layouts that 1.4's outline needs, and leaves the equivalence, layout checks, views and own checks of 1.0, 1.1 and 1.3 to `make signoff`. It took 27 min 49 s on a clean clone of 7d93deb (`runs/15_release_1_4.rst`, section 7) |
-| `make gds` | release 1.0, synthesis to GDS in `build/flow/` (about three minutes) |
-| `make eco-layout` | release 1.1, the patches of `eco/` on a copy of the sources and the ECO on the routed 1.0 database, in `build/eco/` |
-| `make grade-gds` | release 1.2, the 1.1 sources at 5.555 ns (`GRADE=180`) in the 1.1 outline, in `build/grade180/` |
-| `make lp-gds` | release 1.3, the 1.1 sources with `eco/idle_clock_gating_rtl.patch` in the 1.1 outline, in `build/lp/` |
-| `make spare-gds` | release 1.4, the 1.3 sources laid out again with spare cell groups in the 1.1 outline, in `build/spare/` |
-| `make own-checks`, `make eco-own-checks`, `make grade-own-checks`, `make lp-own-checks`, `make spare-own-checks` | the own checks of 1.0, 1.1, 1.2, 1.3 or 1.4 on its layout, with the power goals of 1.3 and 1.4 and the spare census of 1.4 (`make spare-census` alone) |
-| `make gate-checks` | the proofs and comparison runs of the 1.3 clock gates, with their mutants, in `build/gates/` |
-| `make views`, `make grade-views`, `make lp-views`, `make spare-views` | hand-off views of release 1.1, 1.2, 1.3 or 1.4 |
-| `make signoff-all`, `make signoff-all-eco`, `make signoff-all-grade`, `make signoff-all-lp`, `make signoff-all-spare` | the whole sign-off of 1.0, 1.1, 1.2, 1.3 or 1.4 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make signoff-release`, `make signoff-release-eco`, `make signoff-release-grade`, `make signoff-release-lp`, `make signoff-release-spare` | the sign-off of 1.0, 1.1, 1.2, 1.3 or 1.4 at the release bars |
-| `make signoff` | every released layout, their own checks and the whole sign-off of the newest release of each product, as below |
-| `make release-digests` | the DEF, netlist and GDS of every released layout against the sums recorded at its release (`signoff/release_digests.txt`) |
-| `make readme-picture`, `make readme-picture-grade`, `make readme-picture-lp`, `make readme-picture-spare` | `doc/layout.png` from the 1.1 layout, `doc/layout_180.png` from the grade's, `doc/layout_lp.png` from that of 1.3, `doc/layout_spare.png` from that of 1.4 |
+Release targets carry a prefix: none for 1.0, `eco` for 1.1, `grade` for
+1.2, `lp` for 1.3, `spare` for 1.4 and `metal` for 1.5. The commands are
+given in the following table.
+
+| Command | Releases | What it does |
+|---|---|---|
+| `make ci` | 1.5, 1.4, 1.2 | the test command, which runs the steps of `.ci/steps` side by side within the machine's cores, with each step's log and time in `build/ci/`. It takes release 1.4 through routing and 1.5 through its ECO, with the 1.0 and 1.1 layouts that 1.4's outline needs, and the grade through routing, and leaves the rest to `make signoff`. It took 32 min 12 s alone on a clean clone of 409bf5c (`runs/17_release_1_5.rst`, section 7) |
+| `make gds`, `make PREFIX-gds` | 1.0, 1.2 to 1.5 | synthesis to GDS of a release in `build/flow/` or `build/PREFIX/` (1.1 is `make eco-layout`, the patches of `eco/` and the ECO on the routed 1.0 database) |
+| `make own-checks`, `make PREFIX-own-checks` | all | the own checks of a release on its layout, with the power goals of 1.3 to 1.5 and the spare census of 1.4 and 1.5 (`make spare-census`, `make metal-census` alone) |
+| `make metal-eco` | 1.5 | the ECO stages on the routed 1.4 database up to the spliced DEF (`doc/specification.rst`, section 18.4) |
+| `make metal-equivalence`, `make metal-equivalence-layout` | 1.5 | the two steps of the equivalence of the 1.5 layout with the patched sources |
+| `make metal-unit-tests`, `make unit-tests` | 1.5, 1.0 | unit tests of the 1.5 register file and of the 1.0 units |
+| `make gate-checks` | 1.3 | the proofs and comparison runs of the 1.3 clock gates, with their mutants, in `build/gates/` |
+| `make views`, `make PREFIX-views` | 1.1 to 1.5 | hand-off views (`make views` is that of 1.1) |
+| `make metal-table` | 1.5 | `doc/spare_table.rst`, the spare groups with the spares that 1.5 uses |
+| `make signoff-all`, `make signoff-all-PREFIX` | all | the whole sign-off of a release (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-release`, `make signoff-release-PREFIX` | all | the sign-off of a release at the release bars |
+| `make signoff` | all | every released layout, their own checks and the whole sign-off of the newest release of each product, as below |
+| `make release-digests` | all | the DEF, netlist and GDS of every released layout against the sums recorded at its release (`signoff/release_digests.txt`) |
+| `make readme-picture`, `make readme-picture-PREFIX` | 1.1 to 1.5 | `doc/layout.png` from the 1.1 layout and `doc/layout_PREFIX.png` from the others (`doc/layout_180.png` for the grade, and the 1.5 picture with the wires of the change) |
 
 `make signoff`, run in a clean checkout, rebuilds every released layout and
 runs the own checks of each. It then runs the whole sign-off of the newest
-release of each product, release 1.4 for the 160 MHz block and release 1.2
-for the 180 MHz grade, one at a time with a four-hour time-out each, since
-two side by side ran out of memory (`runs/11_release_1_2.rst`). A release
-that a later one replaces keeps the sign-off of its own release runs (1.0
-stays not signed off), and every invocation shows that its layout still
-rebuilds byte for byte (`make release-digests`). The whole run of every release remains a target of
-its own (`signoff-all`, `signoff-all-eco`, `signoff-all-grade`,
-`signoff-all-lp`, `signoff-all-spare`). Its one invocation on a clean clone
-of e913ffe took 6 h 35 min: 36 minutes of builds, then
-the whole runs of 1.4 (run 34, 9,734 s) and the grade (run 35, 11,820 s),
-both `SIGNOFF PASS`, with every own check and `make release-digests`
-passing (`runs/16_make_signoff_1_4.rst`).
+release of each product, release 1.5 for the 160 MHz block (since this
+commit, with the 1.5 layout, unit test and equivalence steps) and release
+1.2 for the 180 MHz grade, one at a time with a four-hour time-out each,
+since two side by side ran out of memory (`runs/11_release_1_2.rst`). A
+release that a later one replaces keeps the sign-off of its own release
+runs (1.0 stays not signed off), and every invocation shows that its layout
+still rebuilds byte for byte (`make release-digests`). The whole run of
+every release remains a target of its own (`signoff-all`,
+`signoff-all-PREFIX`). The last invocation, on a clean clone of e913ffe
+before 1.5, took 6 h 35 min: 36 minutes of builds, then the whole runs of
+1.4 (run 34, 9,734 s) and the grade (run 35, 11,820 s), both `SIGNOFF
+PASS`, with every own check and `make release-digests` passing
+(`runs/16_make_signoff_1_4.rst`).
 
 Make `build/` a link to a folder outside the checkout before a long run.
 Every stage redoes itself only when the content of its inputs changes.
@@ -144,6 +164,6 @@ Every stage redoes itself only when the content of its inputs changes.
 - `doc/integration.rst`: notes for chip integration, with each release from section 11 on.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/release_history.rst`: the releases with their figures and sign-off.
-- `eco/`: the patches of releases 1.1 and 1.3 to the sources.
+- `eco/`: the patches of releases 1.1, 1.3 and 1.5 to the sources.
 - `runs/runs.rst`: the table of runs, with a record of each.
 - `tools/README.rst`: the team tools and the step that each runs.
