@@ -164,6 +164,8 @@ Every stage redoes itself only when the content of its inputs changes.
 - `doc/integration.rst`: notes for chip integration, with each release from section 11 on.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/release_history.rst`: the releases with their figures and sign-off.
+- `doc/layout_metal.png`: the 1.5 layout with the wires of the change over
+  the cell density (`make readme-picture-metal`).
 - `eco/`: the patches of releases 1.1, 1.3 and 1.5 to the sources.
 - `runs/runs.rst`: the table of runs, with a record of each.
 - `tools/README.rst`: the team tools and the step that each runs.
