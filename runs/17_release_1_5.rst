@@ -284,6 +284,9 @@ Step                         Threads Start s    Duration s
 ``signoff-function-metal``   4       520        361
 ============================ ======= ========== ============
 
+On a clean clone of 12f0bbc, with ECO run W and the own checks' fix, the
+same 39 steps passed in 1,621 s (27 min 1 s), also alone.
+
 The longest chain is that of the 1.0, 1.1 and 1.4 layouts (952 s) before
 the ECO, and the grade's layout (519 s) ends the run. CI leaves to ``make
 signoff`` the whole sign-off of 1.5, its own checks other than the
