@@ -81,8 +81,10 @@ Bits        Field
 
 A frame whose ``west_tlast`` arrives on a beat other than beat 1023 is
 dropped and sets FRAME_ERROR. For a late ``west_tlast``, every beat up to
-and including the one with ``west_tlast`` is discarded. A dropped frame
-leaves its grid copy free.
+and including the one with ``west_tlast`` is discarded. The beat that drops
+the frame is its beat with an early ``west_tlast``, or beat 1023 when that
+beat arrives without ``west_tlast``. A dropped frame leaves its grid copy
+free.
 
 3.3 Configuration header
 ------------------------
@@ -133,9 +135,10 @@ Case                                        Outcome
 =========================================== ===================================
 WRITE with ``west_tlast`` on data beat n    data beats 1 to n are written
 WRITE with ``west_tlast`` on the header     nothing is written
-WRITE without ``west_tlast`` on beat count  beats 1 to count are written, and
-                                            later beats are discarded up to
-                                            ``west_tlast``
+WRITE without ``west_tlast`` on beat count  beats 1 to count are written,
+                                            LENGTH_ERROR is raised on beat
+                                            count (section 7), and later beats
+                                            are discarded up to ``west_tlast``
 READ or NOP without ``west_tlast``          no read-back is sent, and beats are
                                             discarded up to ``west_tlast``
 =========================================== ===================================
@@ -174,9 +177,13 @@ Bits        Field                 Meaning
 47:44       kind                  0 (result)
 43:32       sequence              result count since reset, first result 0,
                                   wraps at 4096
-31:16       sticky status         STATUS register after this evaluation; bit
-                                  26 is WEST_STALL (section 7.1), bits 31:27
-                                  are 0
+31:16       sticky status         STATUS register after this evaluation.
+                                  FRAME_ERROR of a frame whose dropping beat
+                                  (section 3.2) is transferred at least five
+                                  edges before the first edge at which the
+                                  header is valid is in it, and that of a
+                                  later one is not. Bit 26 is WEST_STALL
+                                  (section 7.1), and bits 31:27 are 0.
 15:12       upper iterations      committed Newton updates, 0 to 8
 11:8        lower iterations      committed Newton updates, 0 to 8
 7:0         frame flags           flags of this evaluation alone (below)
@@ -221,6 +228,9 @@ Bits        Field            Value
 31:16       start            as in the request
 15:0        count            as in the request
 =========== ================ ===================================
+
+A STATUS word may or may not hold FRAME_ERROR of a frame dropped after the
+READ header.
 
 4.4 Reset notice
 ----------------
@@ -322,7 +332,9 @@ Bit   Name               Set when
 ===== ================== ====================================================
 
 A STATUS write that clears a flag in the same cycle as an event sets it
-leaves the flag set.
+leaves the flag set. A LENGTH_ERROR raised by the last counted beat of a
+WRITE is cleared by that beat's own STATUS word when its bit 2 is 1, because
+the write takes effect at the next edge.
 
 7.1 West stall flag
 -------------------
@@ -354,7 +366,7 @@ result header                       bit 26 is WEST_STALL as STATUS holds it in
                                     the cycle in which the evaluation's
                                     result is requested, the point at which
                                     the other sticky flags are taken (bits
-                                    25:16)
+                                    25:16, section 4.2)
 STATUS write with data bit 10 set   WEST_STALL is 0 from the edge at which
                                     the write takes effect, as for the other
                                     flags

@@ -296,7 +296,9 @@ truncation occurs unless stated.
 
 A point (R, Z) is given in unsigned 6.10 grid units. If R > 31744 (31.0) it
 is replaced by 31744, and if Z > 64512 (63.0) it is replaced by 64512. Either
-replacement sets the frame flag CLAMPED. The stencil is then formed from
+replacement sets the frame flag CLAMPED. The replacement serves the stencil
+alone. The estimate, the X-point beats of the result packet and the position
+errors (section 4.8) keep R and Z as given. The stencil is formed from
 j = R >> 10, u = R & 1023, i = Z >> 10 and t = Z & 1023. Stencil sample
 s[a][b] (a, b = 0 to 3) is psi(r, z) with r = clip(j - 1 + b, 0, 31) and
 z = clip(i - 1 + a, 0, 63), so edge samples repeat.
@@ -399,9 +401,9 @@ search.
 An iteration evaluates the six lane results at x and either ends the search
 (section 4.5) or commits the update. After an update the search ends with
 CONVERGED set when \|dR\| <= tol and \|dZ\| <= tol, with tol the step tolerance.
-It also ends, without CONVERGED, after its eighth update. The iteration
-count is the number of committed updates. A search that ends on the
-determinant sets its DET flag.
+It also ends after its eighth update, with CONVERGED only when that update
+met the tolerance. The iteration count is the number of committed updates. A
+search that ends on the determinant sets its DET flag.
 
 4.8 Errors
 ----------
