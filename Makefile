@@ -797,18 +797,18 @@ grade-own-checks:
 
 # Every released layout is rebuilt and held to its recorded sums, and each
 # gets its own checks. Whole sign-off runs go to the newest release of each
-# product, the 160 MHz block (1.5) and the 180 MHz grade (1.2); a release
-# that a later one replaces keeps the sign-off of its own release runs, and
-# its whole run stays a target of its own. The steps go side by side as
+# product, the 160 MHz block (1.4.1) and the 180 MHz grade (1.2.1). A
+# release that a later one replaces keeps the sign-off of its own release
+# runs, and its whole run stays a target of its own. The steps go side by side as
 # signoff/steps orders them, one whole run at a time within SIGNOFF_CORES.
 SIGNOFF_CORES ?= 18
 
-# A whole run of the grade took over an hour, most of it in one DRC deck.
+# A whole run of the grade took about three hours, most of it in one DRC deck.
 SIGNOFF_TIMEOUT_S ?= 14400
 
 signoff:
 	$(MAKE) --no-print-directory gds eco-layout grade-gds eco-lists grade-description lp-gds lp-lists spare-gds \
-	    metal-gds metal-lists
+	    order-gds order-lists order180-gds order180-lists
 	python3 scripts/ci_run.py --steps signoff/steps --cores $(SIGNOFF_CORES) --log-dir $(SIGNOFF_OUT)/steps \
 	    --timeout-s $(SIGNOFF_TIMEOUT_S)
 
@@ -826,6 +826,31 @@ signoff-release: $(BUILD)/6_final.gds
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# Router markers, unrouted nets and slack of a routed layout, from the final
+# summary of its flow. A miss passes only where signoff/pending lists the key
+# ROUTED_NAME-routing.
+ROUTED_NAME ?= layout
+
+.PHONY: routed-check eco-routed-check order-routed-check order180-routed-check spare-routed-check \
+        grade-routed-check lp-routed-check metal-routed-check
+
+routed-check:
+	python3 scripts/check_routed_layout.py --summary $(BUILD)/reports/6_final_summary.txt --name $(ROUTED_NAME) \
+	    --pending signoff/pending
+
+eco-routed-check order-routed-check order180-routed-check spare-routed-check grade-routed-check lp-routed-check \
+metal-routed-check: %-routed-check:
+	python3 scripts/check_routed_layout.py --summary $(ROUTED_BUILD_$*)/reports/6_final_summary.txt --name $* \
+	    --pending signoff/pending
+
+ROUTED_BUILD_eco      = $(ECO_BUILD)
+ROUTED_BUILD_grade    = $(GRADE_BUILD)
+ROUTED_BUILD_lp       = $(LP_BUILD)
+ROUTED_BUILD_spare    = $(SPARE_BUILD)
+ROUTED_BUILD_metal    = $(METAL_BUILD)
+ROUTED_BUILD_order    = $(ORDER_BUILD)
+ROUTED_BUILD_order180 = $(ORDER180_BUILD)
 
 # ----------------------------------------------------------------------------
 # Sign-off and own checks of the release 1.1 ECO
@@ -1267,6 +1292,222 @@ signoff-release-spare: $(SPARE_DESIGN)
 	signoff run $(SPARE_CONFIG) --release --out $(SIGNOFF_OUT)/release_spare
 
 # ----------------------------------------------------------------------------
+# Releases 1.4.1 and 1.2.1: committed grid copies in commit order
+# ----------------------------------------------------------------------------
+
+# Both products take the controller patch, its bench test and the test's
+# entry in the bench list: release 1.4.1 on a copy of the 1.3 sources,
+# laid out again as release 1.4 was (spare cells, 160 MHz), and release
+# 1.2.1 on a copy of the 1.1 sources, laid out again as the grade was.
+ORDER_PATCHES := $(sort $(wildcard eco/commit_order_*.patch))
+
+# Copies a patched source folder, applies the order patches and points its
+# description and bench lists at itself: $(1) source copy, $(2) new copy.
+define order_copy
+	@rm -rf $(2) && mkdir -p $(2)
+	@cp -r $(1)/. $(2)/
+	@for patch in $(ORDER_PATCHES); do \
+	    echo "patch $$patch"; patch -s -p1 --forward -d $(2) < $$patch || exit 1; \
+	done
+	@find $(2) -name '*.orig' -delete
+	@sed -i 's|$(1)/|$(2)/|g' $(2)/design.json $(2)/tb/*.f
+	@python3 -c 'import json, sys; design = json.load(open("$(2)/design.json")); \
+	    files = design["files"] + design["bench"]["files"] + [design["model"]]; \
+	    other = [name for name in files if not name.startswith("$(2)/")]; \
+	    sys.exit(f"$(2)/design.json names files outside the copy: {other}" if other else 0)'
+endef
+
+# ---- Release 1.4.1, 160 MHz ------------------------------------------------
+
+ORDER_DIR     := build/order
+ORDER_BUILD   := $(ORDER_DIR)/flow
+ORDER_SOURCE  := $(ORDER_DIR)/source
+ORDER_DESIGN  := $(ORDER_SOURCE)/design.json
+ORDER_LISTS   := $(ORDER_DIR)/lists
+ORDER_OUTLINE := $(ECO_BUILD)/6_final.def
+ORDER_CONFIG  := signoff/morecambe_ice_order.toml
+
+.PHONY: order-source order-lists order-synth order-equivalence order-path-groups order-census order-own-checks \
+        order-views signoff-function-order signoff-early-order signoff-layout-order signoff-all-order \
+        signoff-release-order
+
+order-source: $(ORDER_DESIGN)
+
+$(ORDER_DIR)/source.digest: $(ECO_SOURCES) $(ECO_PATCHES) $(LP_PATCH) $(ORDER_PATCHES) FORCE
+	$(call write_digest,)
+
+$(ORDER_DESIGN): $(ORDER_DIR)/source.digest | $(LP_DESIGN)
+	$(call order_copy,$(LP_SOURCE),$(ORDER_SOURCE))
+
+ORDER_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ORDER_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(ORDER_LISTS)/%.f: tests/*/%.f $(ORDER_DESIGN)
+	@mkdir -p $(@D)
+	sed 's|^rtl/|$(ORDER_SOURCE)/rtl/|' $(filter %/$*.f,$^) > $@
+
+order-lists: $(ORDER_LISTS)/newton_bound_tb.f $(ORDER_LISTS)/four_state_tb.f
+
+# The layout of release 1.4, spare cells and repairs included, on the
+# patched sources
+ORDER_VARS = GRADE=160 BUILD=$(ORDER_BUILD) OUTLINE_DEF=$(ORDER_OUTLINE) LAYOUT_OPTIONS='$(SPARE_OPTIONS)' \
+             SPARE_CELLS=1 RTL_FILES='$(ORDER_RTL_FILES)'
+
+ORDER_LAYOUT_TARGETS := floorplan scan power_grid place spares scan_chains cts global_route route final gds \
+                        picture equivalence-routed equivalence-layout
+
+.PHONY: $(addprefix order-,$(ORDER_LAYOUT_TARGETS))
+
+order-synth order-equivalence: order-%: order-source
+	@$(MAKE) --no-print-directory $* $(ORDER_VARS)
+
+# Layout stages read the outline, so the 1.1 layout is built first.
+$(addprefix order-,$(ORDER_LAYOUT_TARGETS)): order-%: order-source $(ORDER_OUTLINE)
+	@$(MAKE) --no-print-directory $* $(ORDER_VARS)
+
+order-path-groups:
+	@$(MAKE) --no-print-directory path-groups $(ORDER_VARS)
+
+order-census:
+	@$(MAKE) --no-print-directory census-check SPARE_DEF=$(ORDER_BUILD)/6_final.def \
+	    SPARE_TABLE=$(ORDER_BUILD)/spares.txt SPARE_CHAINS=$(ORDER_BUILD)/scan_chains.txt \
+	    MEASURE=$(ORDER_DIR)/measure LOGS=$(ORDER_DIR)/measure/logs
+
+# Own checks, with the power goals and census of release 1.4
+ORDER_CHECK_VARS = GRADE=160 OUTLINE_DEF=$(ORDER_OUTLINE) MEASURE=$(ORDER_DIR)/measure \
+                   LAYOUT_DEF=$(ORDER_BUILD)/6_final.def LAYOUT_SPEF=$(ORDER_BUILD)/6_final.spef \
+                   SCAN_CHAINS=$(ORDER_BUILD)/scan_chains.txt FLOORPLAN_DEF=$(ORDER_BUILD)/6_final.def \
+                   DESIGN_JSON=$(ORDER_DESIGN) NEWTON_LIST=$(ORDER_LISTS)/newton_bound_tb.f \
+                   FOUR_STATE_LIST=$(ORDER_LISTS)/four_state_tb.f FLOORPLAN_ENV='ROUTED_LAYOUT=1' \
+                   IDLE_POWER_GOALS='--idle-max-mw $(SPARE_IDLE_MAX_MW) --full-max-mw $(SPARE_FULL_MAX_MW) --limit $(SPARE_RATIO_PCT)' \
+                   LOGS=$(ORDER_DIR)/measure/logs
+
+ORDER_OWN_CHECKS := $(addprefix order-,$(OWN_CHECKS)) order-census
+
+.PHONY: $(addprefix order-,$(OWN_CHECKS))
+
+$(addprefix order-,$(OWN_CHECKS)): order-%: order-lists $(ORDER_DESIGN)
+	@$(MAKE) --no-print-directory $* $(ORDER_CHECK_VARS)
+
+order-own-checks:
+	@$(call run_checks,$(ORDER_OWN_CHECKS))
+
+ORDER_VIEW_VARS = GRADE=160 VIEW_FLOW=$(ORDER_BUILD) VIEW_DESIGN=$(ORDER_DESIGN) VIEWS=$(ORDER_DIR)/views \
+                  VIEWS_WORK=$(ORDER_DIR)/views_work
+
+order-views: $(ORDER_DESIGN)
+	@$(MAKE) --no-print-directory views $(ORDER_VIEW_VARS)
+
+signoff-function-order: $(ORDER_DESIGN)
+	signoff run $(ORDER_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/order_function
+
+signoff-early-order: $(ORDER_DESIGN)
+	signoff run $(ORDER_CONFIG) --early $(ORDER_BUILD)/3_place.def --out $(SIGNOFF_OUT)/order_early
+
+signoff-layout-order: $(ORDER_DESIGN)
+	signoff run $(ORDER_CONFIG) \
+	    --only frozen,placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
+	    --out $(SIGNOFF_OUT)/order_layout
+
+signoff-all-order: $(ORDER_DESIGN)
+	signoff run $(ORDER_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/morecambe_ice_order
+
+signoff-release-order: $(ORDER_DESIGN)
+	signoff run $(ORDER_CONFIG) --release --out $(SIGNOFF_OUT)/release_order
+
+# ---- Release 1.2.1, 180 MHz grade ------------------------------------------
+
+ORDER180_DIR     := build/order180
+ORDER180_BUILD   := $(ORDER180_DIR)/flow
+ORDER180_SOURCE  := $(ORDER180_DIR)/source
+ORDER180_DESIGN  := $(ORDER180_DIR)/design.json
+ORDER180_LISTS   := $(ORDER180_DIR)/lists
+ORDER180_OUTLINE := $(ECO_BUILD)/6_final.def
+ORDER180_CONFIG  := signoff/morecambe_ice_order180.toml
+
+.PHONY: order180-source order180-lists order180-synth order180-equivalence order180-path-groups \
+        order180-own-checks order180-views signoff-function-order180 signoff-early-order180 \
+        signoff-layout-order180 signoff-all-order180 signoff-release-order180
+
+order180-source: $(ORDER180_DESIGN)
+
+$(ORDER180_DIR)/source.digest: $(ECO_SOURCES) $(ECO_PATCHES) $(ORDER_PATCHES) FORCE
+	$(call write_digest,)
+
+$(ORDER180_SOURCE)/design.json: $(ORDER180_DIR)/source.digest | $(ECO_SOURCE)/design.json
+	$(call order_copy,$(ECO_SOURCE),$(ORDER180_SOURCE))
+
+# The copy's own description keeps 160 MHz, and the grade's beside it
+# names the same files at 5.555 ns.
+$(ORDER180_DESIGN): $(ORDER180_SOURCE)/design.json scripts/grade_description.py
+	python3 scripts/grade_description.py $< $@ --clock clk --period $(GRADE_PERIOD)
+
+ORDER180_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ORDER180_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(ORDER180_LISTS)/%.f: tests/*/%.f $(ORDER180_DESIGN)
+	@mkdir -p $(@D)
+	sed 's|^rtl/|$(ORDER180_SOURCE)/rtl/|' $(filter %/$*.f,$^) > $@
+
+order180-lists: $(ORDER180_LISTS)/newton_bound_tb.f $(ORDER180_LISTS)/four_state_tb.f
+
+# The layout of release 1.2 on the patched sources
+ORDER180_VARS = GRADE=180 BUILD=$(ORDER180_BUILD) OUTLINE_DEF=$(ORDER180_OUTLINE) LAYOUT_OPTIONS=$(GRADE_OPTIONS) \
+                RTL_FILES='$(ORDER180_RTL_FILES)'
+
+ORDER180_LAYOUT_TARGETS := floorplan scan power_grid place scan_chains cts global_route route final gds picture \
+                           equivalence-routed
+
+.PHONY: $(addprefix order180-,$(ORDER180_LAYOUT_TARGETS))
+
+order180-synth order180-equivalence: order180-%: order180-source
+	@$(MAKE) --no-print-directory $* $(ORDER180_VARS)
+
+$(addprefix order180-,$(ORDER180_LAYOUT_TARGETS)): order180-%: order180-source $(ORDER180_OUTLINE)
+	@$(MAKE) --no-print-directory $* $(ORDER180_VARS)
+
+order180-path-groups:
+	@$(MAKE) --no-print-directory path-groups $(ORDER180_VARS)
+
+ORDER180_CHECK_VARS = GRADE=180 OUTLINE_DEF=$(ORDER180_OUTLINE) MEASURE=$(ORDER180_DIR)/measure \
+                      LAYOUT_DEF=$(ORDER180_BUILD)/6_final.def LAYOUT_SPEF=$(ORDER180_BUILD)/6_final.spef \
+                      SCAN_CHAINS=$(ORDER180_BUILD)/scan_chains.txt FLOORPLAN_DEF=$(ORDER180_BUILD)/6_final.def \
+                      DESIGN_JSON=$(ORDER180_DESIGN) NEWTON_LIST=$(ORDER180_LISTS)/newton_bound_tb.f \
+                      FOUR_STATE_LIST=$(ORDER180_LISTS)/four_state_tb.f FLOORPLAN_ENV='ROUTED_LAYOUT=1' \
+                      LOGS=$(ORDER180_DIR)/measure/logs
+
+ORDER180_OWN_CHECKS := $(addprefix order180-,$(OWN_CHECKS))
+
+.PHONY: $(ORDER180_OWN_CHECKS)
+
+$(ORDER180_OWN_CHECKS): order180-%: order180-lists $(ORDER180_DESIGN)
+	@$(MAKE) --no-print-directory $* $(ORDER180_CHECK_VARS)
+
+order180-own-checks:
+	@$(call run_checks,$(ORDER180_OWN_CHECKS))
+
+ORDER180_VIEW_VARS = GRADE=180 VIEW_FLOW=$(ORDER180_BUILD) VIEW_DESIGN=$(ORDER180_DESIGN) \
+                     VIEWS=$(ORDER180_DIR)/views VIEWS_WORK=$(ORDER180_DIR)/views_work
+
+order180-views: $(ORDER180_DESIGN)
+	@$(MAKE) --no-print-directory views $(ORDER180_VIEW_VARS)
+
+signoff-function-order180: $(ORDER180_DESIGN)
+	signoff run $(ORDER180_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/order180_function
+
+signoff-early-order180: $(ORDER180_DESIGN)
+	signoff run $(ORDER180_CONFIG) --early $(ORDER180_BUILD)/3_place.def --out $(SIGNOFF_OUT)/order180_early
+
+signoff-layout-order180: $(ORDER180_DESIGN)
+	signoff run $(ORDER180_CONFIG) \
+	    --only frozen,placement,macros,grid,routing,antenna,slack,electrical,clocks,constrained,sdc,exceptions \
+	    --out $(SIGNOFF_OUT)/order180_layout
+
+signoff-all-order180: $(ORDER180_DESIGN)
+	signoff run $(ORDER180_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/morecambe_ice_order180
+
+signoff-release-order180: $(ORDER180_DESIGN)
+	signoff run $(ORDER180_CONFIG) --release --out $(SIGNOFF_OUT)/release_order180
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -1284,6 +1525,9 @@ ci:
 # Release 1.5 takes a copy of the 1.3 sources with the WEST_STALL patches on
 # top. Its layout is the routed 1.4 database with the new logic mapped onto
 # spare cells by hand, and only Metal1 to Metal3 and their vias rerouted.
+# It is not released and keeps the evaluation order of 1.4, which 1.4.1
+# mends, so these targets are left out of CI and make signoff. They last ran
+# there at commit 68fc02e.
 METAL_DIR     := build/metal
 METAL_BUILD   := $(METAL_DIR)/flow
 METAL_SOURCE  := $(METAL_DIR)/source
