@@ -1414,6 +1414,33 @@ signoff-all-order: $(ORDER_DESIGN)
 signoff-release-order: $(ORDER_DESIGN)
 	signoff run $(ORDER_CONFIG) --release --out $(SIGNOFF_OUT)/release_order
 
+.PHONY: order-bench-test
+
+order-bench-test: $(ORDER_DESIGN)
+	$(call order_bench_test,$(ORDER_SOURCE),$(ORDER_DIR)/unpatched)
+
+# The commit order test runs on a patched copy and on the same copy with the
+# RTL patch taken back out, where it must fail at the third result:
+# $(call order_bench_test,PATCHED COPY,UNPATCHED COPY)
+define order_bench_test
+	@rm -rf $(2) && cp -r $(1) $(2)
+	@patch -s -R -p1 -d $(2) < eco/commit_order_rtl.patch
+	@sed -i 's|$(1)/|$(2)/|g' $(2)/design.json $(2)/tb/*.f
+	@mkdir -p $(TEST_LOGS)
+	@for copy in $(1) $(2); do \
+	    log=$(TEST_LOGS)/$$(echo $$copy | tr / _)_commit_order.log; \
+	    echo "commit_order on $$copy > $$log"; status=0; \
+	    $(call SIMULATE,$$copy/tb/morecambe_ice_tb.f,morecambe_ice_tb,1) +test=commit_order > $$log 2>&1 || status=$$?; \
+	    grep -m1 -E '^ERROR' $$log || true; tail -1 $$log; \
+	    if [ $$copy = $(1) ]; then \
+	        [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log || { echo "FAIL commit_order on $$copy"; exit 1; }; \
+	    else \
+	        [ $$status -ne 0 ] && grep -q '(sequence 2)' $$log || { echo "FAIL commit_order passes without the RTL patch"; exit 1; }; \
+	    fi; \
+	done
+	@echo "PASS commit_order fails without the RTL patch and passes with it"
+endef
+
 # ---- Release 1.2.1, 180 MHz grade ------------------------------------------
 
 ORDER180_DIR     := build/order180
@@ -1448,6 +1475,11 @@ $(ORDER180_LISTS)/%.f: tests/*/%.f $(ORDER180_DESIGN)
 	sed 's|^rtl/|$(ORDER180_SOURCE)/rtl/|' $(filter %/$*.f,$^) > $@
 
 order180-lists: $(ORDER180_LISTS)/newton_bound_tb.f $(ORDER180_LISTS)/four_state_tb.f
+
+.PHONY: order180-bench-test
+
+order180-bench-test: $(ORDER180_DESIGN)
+	$(call order_bench_test,$(ORDER180_SOURCE),$(ORDER180_DIR)/unpatched)
 
 # The layout of release 1.2 on the patched sources
 ORDER180_VARS = GRADE=180 BUILD=$(ORDER180_BUILD) OUTLINE_DEF=$(ORDER180_OUTLINE) LAYOUT_OPTIONS=$(GRADE_OPTIONS) \
