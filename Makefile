@@ -291,6 +291,12 @@ readme-picture-metal: build/metal/flow/6_final.def build/metal/flow/6_2_plan.txt
 readme-picture-spare: build/spare/flow/6_final.def flow/picture.py
 	$(call logged,readme_picture_spare,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout_spare.png -rd width=1500)
 
+readme-picture-order: build/order/flow/6_final.def flow/picture.py
+	$(call logged,readme_picture_order,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout_order.png -rd width=1500)
+
+readme-picture-order180: build/order180/flow/6_final.def flow/picture.py
+	$(call logged,readme_picture_order180,klayout -zz -r flow/picture.py -rd def_file=$< -rd image_file=doc/layout_order180.png -rd width=1500)
+
 FLOORPLAN_DEF ?= $(BUILD)/3_place.def
 FLOORPLAN_ENV ?=
 
