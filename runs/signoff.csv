@@ -71,6 +71,24 @@ morecambe_ice_lp,setup_slack_ns,0.387754
 morecambe_ice_lp,synth_cells,105614
 morecambe_ice_lp,timed_endpoints,56115
 morecambe_ice_lp,wire_length_um,6.48163e+06
+morecambe_ice_order,bench_busy_end_ns,52834
+morecambe_ice_order,bench_busy_start_ns,3756
+morecambe_ice_order,bench_eval_latency_cycles,719
+morecambe_ice_order,bench_idle_end_ns,72863
+morecambe_ice_order,bench_idle_start_ns,54113
+morecambe_ice_order,bench_west_stall_cycles,0
+morecambe_ice_order,cell_area_um2,2.01904e+06
+morecambe_ice_order,core_area_um2,4.42613e+06
+morecambe_ice_order,die_area_um2,4.61435e+06
+morecambe_ice_order,excepted_endpoints,0
+morecambe_ice_order,exceptions,1
+morecambe_ice_order,hold_slack_ns,0.066819
+morecambe_ice_order,period_ns,6.25
+morecambe_ice_order,power_mw,48.0398
+morecambe_ice_order,setup_slack_ns,0.406888
+morecambe_ice_order,synth_cells,106165
+morecambe_ice_order,timed_endpoints,56467
+morecambe_ice_order,wire_length_um,6.45724e+06
 morecambe_ice_spare,bench_busy_end_ns,52834
 morecambe_ice_spare,bench_busy_start_ns,3756
 morecambe_ice_spare,bench_eval_latency_cycles,719
