@@ -25,7 +25,9 @@ against the run K power views and the RTL of the units that run in idle
 spare cell plan of release 1.4 and the metal-only change of release 1.5
 against the clocking, floorplan, idle gating and status sections, the
 register file and output unit RTL and the chain stitching (Block
-Specification, section 17). Each finding is listed in the following table with
+Specification, section 17). Row O1 is a fault of the evaluation order
+that a directed case at the ports of release 1.4 showed (Block
+Specification, section 19). Each finding is listed in the following table with
 its failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -253,6 +255,13 @@ or run that covers it.
 | S5     | A spare flop with an open output cuts its  | low        | Each spare flop gets an output net at  | ``spare-scan-shift`` (13,156   |
 |        | scan chain, and a stitched output breaks a |            | insertion; the census allows only the  | flops) and ``spare-census``    |
 |        | rule of no loaded spare output.            |            | next scan input as its load.           | in run T                       |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
+| O1     | The receiver holds a result longer than a  | high       | The start of an evaluation writes      | ``+test=commit_order`` and the |
+|        | frame period, so the older committed copy  |            | ``oldest_copy`` with the other copy    | backpressure run on 1.4.1 and  |
+|        | starts, is refilled and commits again      |            | (Block Specification, section 19.2),   | 1.2.1, which fail on the       |
+|        | while the other copy waits. The refilled   |            | in releases 1.4.1 and 1.2.1.           | sources of 1.0 to 1.5;         |
+|        | copy is then evaluated first, and results  |            |                                        | ``order-bench-test``,          |
+|        | leave out of frame order.                  |            |                                        | ``order180-bench-test``        |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------------------+
 
 The tests named ``+test=NAME`` are runs of the self-checking testbench. The

@@ -588,7 +588,9 @@ Release 1.5 is the routed 1.4 block with one metal-only change: STATUS bit
 10 and result header bit 26 become the sticky flag WEST_STALL (Interface
 Datasheet, section 7.1), built from spare cells (Block Specification,
 section 18). Its hand-off files come from ``make metal-views`` in
-``build/metal/views`` with the names and checks of section 8.
+``build/metal/views`` with the names and checks of section 8. Release 1.5 is
+not released. It is made on the 1.4 layout and keeps the evaluation order
+of 1.4 (section 16).
 
 15.1 What Stays Equal
 ---------------------
@@ -657,3 +659,87 @@ standard-cell power 1.935 mW and full load 58.227 mW at the typical corner
 1.4. The new
 logic switches only while a frame is held, and its three flops are on
 clocks that already ran in those windows.
+
+16. Releases 1.4.1 and 1.2.1 Commit Order
+=========================================
+
+Releases 1.4.1 and 1.2.1 keep results in frame order under any stall of
+``east_tready`` (Interface Datasheet, sections 8.1 and 8.4). Releases 1.0
+to 1.5 return a frame's result after those of later frames when the
+receiver holds a result for longer than the next frame takes to arrive
+(about 1,030 cycles) while both grid copies hold committed frames. The
+results carry no frame number, so the coil requests of the overtaken frame
+are applied as if they came from a later map. A chip that may hold
+``east_tready`` low for a frame period or more must take 1.4.1 in place of
+1.4, or 1.2.1 in place of 1.2 (Block Specification, section 19).
+
+Release 1.4.1 replaces 1.4 and release 1.2.1 replaces 1.2. Each has the
+function, port timing budgets, pins, pin places, pin order, outline and
+TopMetal1 supply pins of the release that it replaces, so a chip built for
+it needs no change to routing, constraints or stream partners. Each is a
+new layout, so the netlist, the scan chains and the clock tree are new,
+and the chip's test patterns must be generated from the new netlist. Their
+hand-off files come from ``make order-views`` in ``build/order/views`` and
+``make order180-views`` in ``build/order180/views``, with the names and
+checks of section 8. The 1.5 change of section 15 was made on the 1.4
+layout and is not part of either release.
+
+16.1 Clock
+----------
+
+The clock arrival of each release against the release that it replaces is
+given in the following table, measured as in section 14.1 at the slow
+corner.
+
+========================== ======== ======== ======== ========
+Figure                     1.4      1.4.1    1.2      1.2.1
+========================== ======== ======== ======== ========
+registers, earliest        1.743 ns 2.131 ns 2.281 ns 2.247 ns
+registers, mean            1.863 ns 2.241 ns 2.411 ns 2.334 ns
+registers, latest          2.052 ns 2.391 ns 2.594 ns 2.535 ns
+macro clock pins, mean     1.053 ns 1.394 ns 1.083 ns 1.048 ns
+clock gates, earliest      0.036 ns 0.454 ns 0.067 ns 0.021 ns
+Liberty max, slow          1.883 ns 2.209 ns 2.351 ns 2.369 ns
+Liberty max, typical       1.195 ns 1.396 ns 1.489 ns 1.515 ns
+Liberty max, fast          0.833 ns 0.963 ns 1.035 ns 1.069 ns
+========================== ======== ======== ======== ========
+
+The tree of 1.4.1 takes every sink, the two grid copy gates among them,
+through its root buffer, where that of 1.4 drove the two gates from the
+``clk`` pin, so every register sees the clock about 0.38 ns later than in
+1.4. Insertion to every sink is at most 2.39 ns, within the limit of
+3.0 ns. A chip balanced for 1.4 must take the mean arrival of 1.4.1 as the
+insertion delay of the block's ``clk`` pin, as section 3 describes. The
+tree of 1.2.1 is within 0.08 ns of that of 1.2.
+
+16.2 Power
+----------
+
+The power of the hand-off windows of each release against the release that
+it replaces is given in the following table in mW of standard-cell power,
+from the own checks (``make order-idle-power``, ``make
+order180-idle-power``).
+
+===================== ======== ======== ======== ========
+Window and corner     1.4      1.4.1    1.2      1.2.1
+===================== ======== ======== ======== ========
+full load, typical    58.228   57.366   67.575   67.946
+full load, slow       46.893   46.205   54.343   54.638
+idle, typical         1.935    1.875    8.450    8.210
+idle, slow            1.616    1.568    6.677    6.493
+===================== ======== ======== ======== ========
+
+Release 1.4.1 meets the idle goal of 2.0 mW and the full-load goal of
+60.0 mW of 1.4, with idle 3.27% of full load at the typical corner. The
+idle figure of 1.2.1 is 12.08% of full load, against the limit of 15%.
+
+16.3 Spare Cells
+----------------
+
+Release 1.4.1 holds 176 spare cell groups with the mix and names of
+section 14.3, inserted by the same rules, so a later metal-only change can
+be made on it as section 14.4 describes. The census finds 3,556 spare cells
+of the groups' own (1.99% of the cell area), every signal net with at most
+7 loads and every row point within 136.0 um of a group. The groups stand
+where those of 1.4 stand, but their clocks and the cells around them
+follow the new placement.

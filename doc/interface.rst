@@ -543,7 +543,13 @@ Release Change
 1.0     first release
 1.1     result header bit 7 becomes frame flag NEW_CONFIGURATION (sections 4.2
         and 8.7); it was reserved and 0 in release 1.0
+1.2.1,  committed copies are evaluated in commit order under any stall of
+1.4.1   ``east_tready`` (sections 8.1 and 8.4); releases 1.0 to 1.4 return a
+        frame's result after those of later frames when the receiver holds a
+        result for longer than the next frame takes to arrive while both
+        copies are committed
 1.5     STATUS bit 10 becomes the sticky flag WEST_STALL, copied into result
         header bit 26 (sections 4.2, 7 and 7.1); both were reserved and 0
-        in releases 1.0 to 1.4
+        in releases 1.0 to 1.4; not released, and made on 1.4 without the
+        change of 1.4.1
 ======= ========================================================================

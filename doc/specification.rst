@@ -1978,6 +1978,9 @@ The layout is built in ``build/metal/flow`` by the ``metal-*`` targets, from
 ``build/spare/flow/6_final.odb``, and judged by
 ``signoff/morecambe_ice_metal.toml``. The figures of this section come from
 ECO run W, the final DEF ``build/metal/flow/6_final.def`` with its reports.
+Release 1.5 is made on the 1.4 layout, so it keeps the evaluation order of
+1.4 that releases 1.4.1 and 1.2.1 mend (section 19). It is not released, and
+its targets are left out of CI and ``make signoff``.
 
 18.2 Registers of the change
 ----------------------------
@@ -2171,3 +2174,95 @@ patched sources equal to that netlist, and ``make metal-equivalence-layout``
 proves it equal to the routed netlist. The same netlist is the synthesized
 netlist of the sign-off configuration. The runs and their times are given in
 ``runs/17_release_1_5.rst``, section 6.
+
+19. Releases 1.4.1 and 1.2.1 Commit Order
+=========================================
+
+19.1 Scope
+----------
+
+Releases 1.4.1 and 1.2.1 evaluate committed grid copies in commit order in
+every case (section 3.2, Interface Datasheet, sections 8.1 and 8.4).
+Release 1.4.1 replaces 1.4 as the 160 MHz block and release 1.2.1 replaces
+1.2 as the 180 MHz grade. Each keeps the function, outline, pins, pin order,
+limits and clock of the release that it replaces, and each is a new layout
+run of that release's flow on sources with ``eco/commit_order_rtl.patch``.
+The copies and configurations are given in the following table.
+
+=============== ==================== ===================== ===================================
+Release         Sources              Layout                Sign-off configuration
+=============== ==================== ===================== ===================================
+1.4.1, 160 MHz  1.3 sources and the  ``build/order/flow``, ``signoff/morecambe_ice_order.toml``
+                order patches,       flow of 1.4 with      with the limits of 1.4
+                ``build/order/``     spare cells,          (``morecambe_ice_spare.limits.toml``)
+                ``source``           layout run X
+1.2.1, 180 MHz  1.1 sources and the  ``build/order180/``   ``signoff/morecambe_ice_order180.toml``
+                order patches,       ``flow``, flow of the with the limits of the grade
+                ``build/order180/``  grade, layout run Y   (``morecambe_ice_180.limits.toml``)
+                ``source``
+=============== ==================== ===================== ===================================
+
+19.2 Oldest copy
+----------------
+
+The controller names the copy that starts when both copies are committed
+in the register ``oldest_copy``. A commit writes it with the committed copy
+when the other copy holds no committed frame, and the start of an
+evaluation writes it with the other copy. The second write is needed
+because a copy that starts can be freed, filled and committed again while
+the other copy still waits for ``east_tready``. This happens when the
+receiver holds a result for longer than the next frame takes to arrive,
+about 1,030 cycles. The starting copy's commit then finds the other copy
+committed and leaves ``oldest_copy`` alone, so without the start write the
+refilled copy would be evaluated first. Releases 1.0 to 1.5 lack the start
+write.
+
+19.3 Test
+---------
+
+The bench test ``commit_order`` (``eco/commit_order_tb.patch``) sends eight
+frames back to back from distinct maps with ``east_tready`` low. The
+receiver takes one result at a time, and only once the two frames behind
+it have committed and the next frame is held, so that each frame from the
+third on commits while the other copy holds an older committed frame. Every
+result is compared beat by beat with the model's result for its own frame,
+and the test requires five such releases. The backpressure run repeats the
+eight frames after its own, because the bench list holds twelve runs, the
+most that sign-off takes. ``make order-bench-test`` and ``make
+order180-bench-test`` run the test on each copy and on the same copy
+without the RTL patch, where it must fail at the result with sequence 2.
+
+19.4 Layout results
+-------------------
+
+Synthesis of the patched sources gives 106,165 cells for 1.4.1 against
+105,614 for 1.4, and 109,287 for 1.2.1 against 108,695 for 1.2. The
+difference is the synthesis of the whole block again, not the size of the
+change, which adds one multiplexed input to one register. The figures of
+layout runs X and Y against their goals and limits are given in the
+following table, from the own checks and the sign-off runs of
+``runs/18_releases_1_4_1_and_1_2_1.rst``.
+
+========================================= ==================== =============== ===============
+Figure                                    Goal or limit        Run X (1.4.1)   Run Y (1.2.1)
+========================================= ==================== =============== ===============
+setup slack, slow corner                  at least 0 ns        +0.407 ns       +0.240 ns
+hold slack, fast corner                   at least 0 ns        +0.067 ns       +0.081 ns
+idle standard-cell power, typical         1.4.1: at most       1.875 mW        8.210 mW
+                                          2.0 mW
+full-load standard-cell power, typical    1.4.1: at most       57.366 mW       67.946 mW
+                                          60.0 mW
+idle against full load, typical           at most 15%          3.27%           12.08%
+sign-off ``power_mw``                     1.4.1: at most 52.0  48.04           run 53
+clock insertion, every sink               at most 3.0 ns       2.391 ns        2.535 ns
+static IR drop                            at most 3%           0.11%           run 53
+spare groups and cells                    section 17.6         176 groups,     none
+                                                               3,556 cells
+farthest row point from a group           at most 150 um       136.0 um        n/a
+final utilization                         n/a                  67.8%           69.3%
+========================================= ==================== =============== ===============
+
+Layout run X keeps the spare groups of 1.4 at their places, so a later
+metal-only change can be made on 1.4.1 by the rules of section 17. Its
+clock tree drives every sink through its root buffer, so its insertion
+delay is 0.34 ns longer than that of 1.4 (Integration Datasheet, section 16.1).
