@@ -89,6 +89,24 @@ morecambe_ice_order,setup_slack_ns,0.406888
 morecambe_ice_order,synth_cells,106165
 morecambe_ice_order,timed_endpoints,56467
 morecambe_ice_order,wire_length_um,6.45724e+06
+morecambe_ice_order180,bench_busy_end_ns,46968
+morecambe_ice_order180,bench_busy_start_ns,3339
+morecambe_ice_order180,bench_eval_latency_cycles,719
+morecambe_ice_order180,bench_idle_end_ns,64772
+morecambe_ice_order180,bench_idle_start_ns,48104
+morecambe_ice_order180,bench_west_stall_cycles,0
+morecambe_ice_order180,cell_area_um2,2.08651e+06
+morecambe_ice_order180,core_area_um2,4.42613e+06
+morecambe_ice_order180,die_area_um2,4.61435e+06
+morecambe_ice_order180,excepted_endpoints,0
+morecambe_ice_order180,exceptions,1
+morecambe_ice_order180,hold_slack_ns,0.080637
+morecambe_ice_order180,period_ns,5.555
+morecambe_ice_order180,power_mw,58.3453
+morecambe_ice_order180,setup_slack_ns,0.239528
+morecambe_ice_order180,synth_cells,109287
+morecambe_ice_order180,timed_endpoints,56089
+morecambe_ice_order180,wire_length_um,6.63104e+06
 morecambe_ice_spare,bench_busy_end_ns,52834
 morecambe_ice_spare,bench_busy_start_ns,3756
 morecambe_ice_spare,bench_eval_latency_cycles,719
