@@ -12,9 +12,10 @@ Morecambe-ICE Release History
 Morecambe-ICE is the isoflux control-point evaluator of the tokamak
 shape-control ASIC, one flat block in IHP SG13G2 (Block Specification,
 section 1). It is released as two products in one outline with the same
-pins. The 160 MHz block has had releases 1.0, 1.1, 1.3 and 1.4, each of
-which replaces the one before it on the chip. Release 1.2 is the 180 MHz
-speed grade. The releases are given in the following table with the commit
+pins. The 160 MHz block has had releases 1.0, 1.1, 1.3, 1.4 and 1.4.1, each
+of which replaces the one before it on the chip. Releases 1.2 and 1.2.1 are
+the 180 MHz speed grade. Release 1.5, a metal-only change of 1.4, is not
+released. The releases are given in the following table with the commit
 that names each, since the clone that CI takes holds no tags. Runs are
 numbered as in ``runs/runs.rst``, whole runs are whole sign-off runs, and
 release runs are sign-off runs at the release bars.
@@ -33,12 +34,18 @@ Release Product Commit  Content                            Whole runs Release ru
 1.4     160 MHz b58ac91 release 1.3 laid out again with    33, 34     36           signed off
                         spare cell groups in the 1.1
                         outline, layout run T
+1.4.1   160 MHz 927c3fb release 1.4 with committed copies  50         52           signed off
+                        evaluated in commit order, laid
+                        out again, layout run X
+1.2.1   180 MHz 77ae672 release 1.2 with committed copies  53         54           signed off
+                        evaluated in commit order, laid
+                        out again, layout run Y
 ======= ======= ======= ================================== ========== ============ ================
 
 Release 1.1 keeps the pins, pin order, outline, placement and clock tree of
-the 1.0 layout, with its removed cells and new clock sinks excepted. Releases 1.2 and 1.3 are laid out anew in the outline of
-release 1.1 with its pins and pin order, which the sign-off's ``frozen``
-check holds. Each signed-off release has a whole run that ended ``SIGNOFF
+the 1.0 layout, with its removed cells and new clock sinks excepted. Releases 1.2, 1.3, 1.4, 1.4.1 and 1.2.1 are laid out anew in the
+outline of release 1.1 with its pins and pin order, which the sign-off's
+``frozen`` check holds. Each signed-off release has a whole run that ended ``SIGNOFF
 PASS`` with every own check of its layout passing, and a release run after
 it that compares the lock and the recorded figures.
 
@@ -453,11 +460,73 @@ Release Whole sign-off in the      Own checks in the    Signed off by that invoc
 ----------------
 
 ``make signoff``, run in a clean checkout, rebuilds every released layout
-and runs the own checks of each. It runs the whole sign-off of the newest
-release of each product, release 1.4 for the 160 MHz block and release 1.2
-for the 180 MHz grade, one at a time with a four-hour time-out each. A
+and runs the own checks and the routed check of each. It runs the whole
+sign-off of the newest release of each product, release 1.4.1 for the
+160 MHz block and release 1.2.1 for the 180 MHz grade, one at a time with a
+four-hour time-out each. A
 release that a later one replaces keeps the sign-off of its own release
 runs, and every invocation shows that its layout still rebuilds byte for
 byte. Release 1.0 stays not signed off. The whole run of every release
 remains a target of its own (``signoff-all``, ``signoff-all-eco``,
-``signoff-all-grade``, ``signoff-all-lp`` and ``signoff-all-spare``).
+``signoff-all-grade``, ``signoff-all-lp``, ``signoff-all-spare``,
+``signoff-all-order`` and ``signoff-all-order180``). No ``make signoff``
+has run since releases 1.4.1 and 1.2.1 took the place of 1.4 and 1.2 in it.
+
+8. Releases 1.4.1 and 1.2.1
+===========================
+
+8.1 Content
+-----------
+
+Releases 1.4.1 and 1.2.1 evaluate committed grid copies in commit order
+when the receiver holds a result for longer than a frame period (Block
+Specification, section 19). Each takes ``eco/commit_order_rtl.patch`` and
+the bench test of ``eco/commit_order_tb.patch`` on the sources of the
+release that it replaces, and is laid out again by that release's flow in
+the 1.1 outline with its pins and pin order: release 1.4.1 by the 1.4 flow
+with spare cells in ``build/order`` (layout run X), judged by
+``signoff/morecambe_ice_order.toml``, and release 1.2.1 by the grade's
+flow in ``build/order180`` (layout run Y), judged by
+``signoff/morecambe_ice_order180.toml``. Release 1.4.1 replaces 1.4 as the
+160 MHz block and release 1.2.1 replaces 1.2 as the 180 MHz grade.
+
+.. figure:: layout_order.png
+   :alt: Floorplan of release 1.4.1
+
+   Release 1.4.1 (layout run X): the macros and pins of 1.1, with the spare
+   groups where those of 1.4 stand.
+
+8.2 Sign-off
+------------
+
+Release 1.4.1 is signed off. Its whole sign-off (run 50, ``make
+signoff-all-order SIGNOFF_FLAGS=--record`` on a clean clone of 719df03
+beside the lock folder with ``build/`` a fresh link) ended ``SIGNOFF PASS``
+with 31 checks passed, ``lock``, ``frozen``, its goals and its ten
+``[[fault]]`` entries among them, in 75 minutes, and wrote the 1.4.1 row of
+``runs/signoff.csv``, committed in 927c3fb, the release commit of 1.4.1.
+Its release run (run 52, ``make signoff-release-order`` on a clean
+checkout of 927c3fb beside the lock folder, reading the layout of run 50's
+clone) ended ``SIGNOFF PASS`` with 32 checks passed, ``lock`` and
+``record`` among them, in 32 minutes. Its own checks passed in the working
+tree on the same layout, and ``make order-bench-test`` shows the mend at
+the ports.
+
+Release 1.2.1 is signed off. Its first whole run (run 51) was ended by its
+memory watchdog in its DRC decks beside run 52, after every check up to
+``rtl`` had passed. Its whole run again (run 53, ``make
+signoff-all-order180 SIGNOFF_FLAGS=--record`` in the same clean clone of
+f2f1b1a) ended ``SIGNOFF PASS`` with 31 checks passed, its eight
+``[[fault]]`` entries among them, in 81 minutes, and wrote the 1.2.1 row,
+committed in 77ae672, the release commit of 1.2.1. Its release run (run
+54, ``make signoff-release-order180`` on a clean checkout of 77ae672 beside
+the lock folder, reading the layout of run 53's clone) ended ``SIGNOFF
+PASS`` with 32 checks passed, ``lock`` and ``record`` among them, in 30
+minutes.
+
+8.3 Targets
+-----------
+
+The targets of release 1.4.1 against 1.4 are given in the README, and those
+of release 1.2.1 against 1.2 beside them. The runs are recorded in
+``runs/18_releases_1_4_1_and_1_2_1.rst``.

@@ -2253,9 +2253,9 @@ idle standard-cell power, typical         1.4.1: at most       1.875 mW        8
 full-load standard-cell power, typical    1.4.1: at most       57.366 mW       67.946 mW
                                           60.0 mW
 idle against full load, typical           at most 15%          3.27%           12.08%
-sign-off ``power_mw``                     1.4.1: at most 52.0  48.04           run 53
+sign-off ``power_mw``                     1.4.1: at most 52.0  48.04           58.35
 clock insertion, every sink               at most 3.0 ns       2.391 ns        2.535 ns
-static IR drop                            at most 3%           0.11%           run 53
+static IR drop                            at most 3%           0.11%           0.14%
 spare groups and cells                    section 17.6         176 groups,     none
                                                                3,556 cells
 farthest row point from a group           at most 150 um       136.0 um        n/a

@@ -63,6 +63,15 @@ No. Commit     Stage       LANES      WNS ns  TNS ns   Hold  Overflow DRC   Area
 43  786d759    GDS (W)     2          +0.535  0        +.112 n/a      0     2.03       17_release_1_5.rst
 44  786d759    partial     2          +0.400  0        +.081 n/a      n/a   2.03       17_release_1_5.rst
 45  6044d18    faults      2          n/a     n/a      n/a   n/a      n/a   2.03       17_release_1_5.rst
+46  719df03    GDS (X)     2          +0.507  0        +.054 1        0     2.02       18_releases_1_4_1_and_1_2_1.rst
+47  719df03    GDS (Y)     2          +0.281  0        +.067 1        0     2.09       18_releases_1_4_1_and_1_2_1.rst
+48  719df03    layout      2          +0.407  0        +.067 n/a      n/a   2.02       18_releases_1_4_1_and_1_2_1.rst
+49  719df03    layout      2          +0.240  0        +.081 n/a      n/a   2.09       18_releases_1_4_1_and_1_2_1.rst
+50  719df03    sign-off    2          +0.407  0        +.067 n/a      0     2.02       18_releases_1_4_1_and_1_2_1.rst
+51  f2f1b1a    sign-off    2          n/a     n/a      n/a   n/a      n/a   2.09       18_releases_1_4_1_and_1_2_1.rst
+52  927c3fb    release     2          +0.407  0        +.067 n/a      0     2.02       18_releases_1_4_1_and_1_2_1.rst
+53  f2f1b1a    sign-off    2          +0.240  0        +.081 n/a      0     2.09       18_releases_1_4_1_and_1_2_1.rst
+54  77ae672    release     2          +0.240  0        +.081 n/a      0     2.09       18_releases_1_4_1_and_1_2_1.rst
 === ========== =========== ========== ======= ======== ===== ======== ===== ========== ================================
 
 Runs 16 to 21 are the 180 MHz grade at a 5.555 ns clock, whose slack is
@@ -90,7 +99,14 @@ after ``gatesim`` and ``rtl`` failed, run 41 the ``frozen``, ``equiv``,
 ``gatesim`` and ``rtl`` checks on run 40, run 42 the other checks but DRC
 and the function checks on run 40, stopped after ``electrical`` failed, run
 43 the ECO that mends it, run 44 those checks on run 43 and run 45 the
-``faults`` check again after the own checks stopped rebuilding the layout. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
+``faults`` check again after the own checks stopped rebuilding the layout. Runs 46
+and 47 are layout runs X and Y, releases 1.4.1 and 1.2.1, the flows of 1.4
+and of the grade on the sources with the commit order mend, and give the
+flow's routed slack. Runs 48 and 49 are the layout checks of sign-off on
+them, run 50 the whole sign-off of 1.4.1 and run 52 its release run. Run 51
+is the first whole sign-off of 1.2.1, ended at 62 minutes, in its DRC
+decks, when the memory of the machine ran low beside run 52, run 53 the
+whole sign-off of 1.2.1 again and run 54 its release run. Run 19 was ended before its DRC finished. Run 16 kept no global route report, and run
 17 was stopped after its clock tree.
 
 Runs 5, 8 and 9 give the sign-off's slack on extracted parasitics, setup at
